@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------------------
+# galeras_part.toml  Partition sign-off configuration
+# ------------------------------------------------------------------------------
+include  = "signoff/galeras_part.limits.toml"
+design   = "designs/galeras_part.json"
+patience = 2
+
+[files]
+synth = "build/galeras_part/synth.v"
+odb   = "build/galeras_part/final.odb"
+gds   = "build/galeras_part/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/galeras_part.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/galeras_part.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# The bank has typical timing only, so every role reads the one view.
+[[macro]]
+name  = "sram2p_128x64_bm"
+lef   = "views/sram2p_128x64_bm.lef"
+lib   = { slow = "views/sram2p_128x64_bm.lib", typical = "views/sram2p_128x64_bm.lib", fast = "views/sram2p_128x64_bm.lib" }
+model = ["models/sram2p_128x64_bm.v"]
+
+# Kit memories of the surrounding top, simulated with the overwrite models
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[sim]
+models = ["models/ICGx1_ASAP7_75t_R.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the RTL ties scan_out to 0, and the chains are stitched by location after placement"
