@@ -104,11 +104,13 @@ module ahb_slave (
         height_m1   <= hwdata[9:5];
         width_m1    <= hwdata[14:10];
       end
-      if (bias_hit)
-        bias[address[1:0]*32 +: 32] <= hwdata;
-      if (scale_hit) begin
-        scale[address[1:0]*16 +: 16] <= hwdata[15:0];
-        shift[address[1:0]*6 +: 6]   <= hwdata[21:16];
+      for (int channel = 0; channel < 4; channel++) begin
+        if (bias_hit && address[1:0] == 2'(channel))
+          bias[channel*32 +: 32] <= hwdata;
+        if (scale_hit && address[1:0] == 2'(channel)) begin
+          scale[channel*16 +: 16] <= hwdata[15:0];
+          shift[channel*6 +: 6]   <= hwdata[21:16];
+        end
       end
     end
   end
