@@ -53,3 +53,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the RTL ties scan_out to 0, and the chains are stitched by location after placement"
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Every partition port is a flop, so each boundary path is flop, top wiring and
+# flop.  The outside gets 55% of the period: the top's own flop and wire.
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0, 55]
+output_pct = [0, 55]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
