@@ -1,0 +1,184 @@
+# ------------------------------------------------------------------------------
+# Makefile               Galeras-DWC implementation flow
+# ------------------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+LEVEL        ?= galeras_part
+THREADS      ?= 4
+SIGNOFF_MODE ?= func
+VT           ?= L
+
+export FLOW_HOME    ?= /opt/orfs/flow
+export PYTHON_EXE   ?= python3
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+export THREADS SIGNOFF_MODE VT
+
+OPENROAD        = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
+
+.PHONY: synth floorplan place views ci FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stage helpers
+# ------------------------------------------------------------------------------
+# Each stage depends on a digest of its inputs (files and settings), which is
+# rewritten only when it differs from the last one. A stage therefore reruns
+# when an input's content changes, and a file that is rebuilt the same stops
+# the rebuild there.
+# $(call digest,SETTINGS)
+define digest
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+# $(call run,LOG,COMMAND): the output goes to the log, and its tail to the
+# terminal when the command fails.
+define run
+	@mkdir -p $(dir $(1)) $(BUILD_DIR)/reports
+	@echo "$(LEVEL): $(notdir $@)"
+	@$(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "FAILED: $(1)"; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Partition
+# ------------------------------------------------------------------------------
+ifeq ($(LEVEL),galeras_part)
+
+export DESIGN             = galeras_part
+export BUILD_DIR          = build/galeras_part
+export SDC_FILE           = constraints/galeras_part.sdc
+export BANK_MASTER        = sram2p_128x64_bm
+export MACRO_LEFS         = views/sram2p_128x64_bm.lef
+export MACRO_LIBS         = views/sram2p_128x64_bm.lib
+export CLOCK_PERIOD_PS    = 943
+export SYNTH_KEEP_MODULES = bank lane
+
+# RTL as listed for sign-off, without the bank's simulation model
+RTL_LIST := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/galeras_part.json"))["files"] if not f.startswith("models/")))' 2>/dev/null)
+export RTL_FILES = $(or $(RTL_LIST),rtl/galeras_pkg.sv rtl/clock_gate.sv rtl/acc_ram.sv rtl/row_shifter.sv rtl/lane.sv rtl/crossbar.sv rtl/bank.sv rtl/clear_drain.sv rtl/galeras_part.sv)
+
+# Floorplan. CORE_WIDTH and CORE_HEIGHT (um) stay empty until RTL freeze, and
+# the core is sized from the synthesized area until then.
+export CORE_UTILIZATION        = 48
+export CORE_ASPECT_RATIO       = 1.5
+export CORE_WIDTH              =
+export CORE_HEIGHT             =
+export CORE_MARGIN             = 1.08
+export HOLD_ALLOWANCE_CELLS    = 2900
+export HOLD_BUFFER_CELL        = BUFx2_ASAP7_75t_L
+export MACRO_HALO              = 2.0
+export MACRO_PIN_KEEPOUT       = 4.0
+export PIN_LAYER               = M5
+export PIN_CORNER_AVOIDANCE    = 2.0
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M6
+export MIN_CLOCK_ROUTING_LAYER = M4
+export M6_BAND_PITCH           = 8.64
+export M6_BAND_SHARE           = 3
+
+# Placement and scan
+export PLACE_DENSITY = 0.50
+export SCAN_GROUPS   = clk:0-11
+
+P = $(BUILD_DIR)
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) \
+                     $(HOLD_ALLOWANCE_CELLS) $(HOLD_BUFFER_CELL) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+                     $(MIN_CLOCK_ROUTING_LAYER)
+TIMING_INPUTS = flow/common/load.tcl flow/common/libraries.tcl flow/common/parasitics.tcl $(SDC_FILE) $(MACRO_LIBS)
+
+synth:     $(P)/synth.v $(P)/1_synth.odb
+floorplan: $(P)/2_floorplan.odb
+place:     $(P)/3_place.odb $(P)/place.png
+views:     $(P)/views/galeras_part.lef $(P)/views/galeras_part_SS.lib \
+           $(P)/views/galeras_part_TT.lib $(P)/views/galeras_part_FF.lib
+
+# Synthesis
+$(P)/synth.digest: $(RTL_FILES) flow/part/synth.tcl flow/common/libraries.tcl $(MACRO_LIBS) FORCE
+	$(call digest,$(VT) $(CLOCK_PERIOD_PS) $(SYNTH_KEEP_MODULES) $(RTL_FILES))
+$(P)/synth.v: $(P)/synth.digest
+	$(call run,$(P)/logs/1_synth.log,yosys -c flow/part/synth.tcl)
+	@grep -E "Number of cells|Chip area" $(P)/reports/synth_stat.txt | head -n 2
+
+$(P)/1_synth.digest: $(P)/synth.v flow/part/import.tcl flow/common/libraries.tcl $(MACRO_LEFS) FORCE
+	$(call digest,$(VT))
+$(P)/1_synth.odb: $(P)/1_synth.digest
+	$(call run,$(P)/logs/1_import.log,$(OPENROAD) flow/part/import.tcl)
+
+# Floorplan
+$(P)/2_1_floorplan.digest: $(P)/1_synth.odb flow/part/floorplan.tcl flow/common/libraries.tcl FORCE
+	$(call digest,$(FLOORPLAN_SETTINGS))
+$(P)/2_1_floorplan.odb: $(P)/2_1_floorplan.digest
+	$(call run,$(P)/logs/2_1_floorplan.log,$(OPENROAD) flow/part/floorplan.tcl)
+	@cat $(P)/reports/floorplan.txt
+
+$(P)/2_2_macros.digest: $(P)/2_1_floorplan.odb flow/part/macros.py FORCE
+	$(call digest,$(BANK_MASTER) $(MACRO_HALO) $(MACRO_PIN_KEEPOUT))
+$(P)/2_2_macros.odb: $(P)/2_2_macros.digest
+	$(call run,$(P)/logs/2_2_macros.log,$(OPENROAD_PYTHON) flow/part/macros.py $(P)/2_1_floorplan.odb $@)
+
+$(P)/2_3_pins.digest: $(P)/2_2_macros.odb flow/part/pins.py FORCE
+	$(call digest,$(PIN_LAYER) $(PIN_CORNER_AVOIDANCE))
+$(P)/2_3_pins.odb: $(P)/2_3_pins.digest
+	$(call run,$(P)/logs/2_3_pins.log,$(OPENROAD_PYTHON) flow/part/pins.py $(P)/2_2_macros.odb $@)
+
+$(P)/2_4_tapcell.digest: $(P)/2_3_pins.odb flow/part/tapcell.tcl flow/common/libraries.tcl FORCE
+	$(call digest,$(MACRO_HALO) $(MACRO_PIN_KEEPOUT))
+$(P)/2_4_tapcell.odb: $(P)/2_4_tapcell.digest
+	$(call run,$(P)/logs/2_4_tapcell.log,$(OPENROAD) flow/part/tapcell.tcl)
+
+$(P)/2_5_pdn.digest: $(P)/2_4_tapcell.odb flow/part/pdn.tcl flow/common/libraries.tcl FORCE
+	$(call digest,$(M6_BAND_PITCH) $(M6_BAND_SHARE) $(BANK_MASTER))
+$(P)/2_5_pdn.odb: $(P)/2_5_pdn.digest
+	$(call run,$(P)/logs/2_5_pdn.log,$(OPENROAD) flow/part/pdn.tcl)
+
+$(P)/2_floorplan.digest: $(P)/2_5_pdn.odb flow/part/scan_replace.py FORCE
+	$(call digest,)
+$(P)/2_floorplan.odb: $(P)/2_floorplan.digest
+	$(call run,$(P)/logs/2_6_scan_replace.log,$(OPENROAD_PYTHON) flow/part/scan_replace.py $(P)/2_5_pdn.odb $@)
+
+# Placement
+$(P)/3_1_global_place.digest: $(P)/2_floorplan.odb flow/part/global_place.tcl $(TIMING_INPUTS) FORCE
+	$(call digest,$(PLACE_DENSITY) $(SIGNOFF_MODE))
+$(P)/3_1_global_place.odb: $(P)/3_1_global_place.digest
+	$(call run,$(P)/logs/3_1_global_place.log,$(OPENROAD) flow/part/global_place.tcl)
+	@grep -E "^(worst slack|tns)" $(P)/logs/3_1_global_place.log || true
+
+$(P)/3_2_scan.digest: $(P)/3_1_global_place.odb flow/part/scan_stitch.py FORCE
+	$(call digest,$(SCAN_GROUPS))
+$(P)/3_2_scan.odb: $(P)/3_2_scan.digest
+	$(call run,$(P)/logs/3_2_scan_stitch.log,$(OPENROAD_PYTHON) flow/part/scan_stitch.py \
+	    --report $(P)/reports/scan_chains.txt $(P)/3_1_global_place.odb $@)
+
+$(P)/3_place.digest: $(P)/3_2_scan.odb flow/part/place.tcl $(TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE))
+$(P)/3_place.odb: $(P)/3_place.digest
+	$(call run,$(P)/logs/3_3_place.log,$(OPENROAD) flow/part/place.tcl)
+	@cat $(P)/reports/3_place_slack.txt
+
+$(P)/place.png: $(P)/3_place.odb flow/part/image.py
+	$(call run,$(P)/logs/3_4_image.log,$(PYTHON_EXE) flow/part/image.py $(P)/3_place.def $@)
+
+# Abstract views for the top, one session a corner
+$(P)/views/galeras_part.lef: $(P)/3_place.odb flow/part/abstract.tcl $(TIMING_INPUTS)
+	$(call run,$(P)/logs/4_abstract_lef.log,env ABSTRACT=lef $(OPENROAD) flow/part/abstract.tcl)
+$(P)/views/galeras_part_%.lib: $(P)/3_place.odb flow/part/abstract.tcl $(TIMING_INPUTS)
+	$(call run,$(P)/logs/4_abstract_$*.log,env ABSTRACT=$* $(OPENROAD) flow/part/abstract.tcl)
+
+# CI: synthesis through placement and scan, then the flow checks on the
+# legalized database, where the keep-outs must hold
+ci: $(P)/3_place.odb
+	$(call run,$(P)/logs/ci_checks.log,env CHECK_DATABASE=$(P)/3_place.odb CHECK_SDC=$(SDC_FILE) \
+	    $(OPENROAD) flow/part/ci_checks.tcl)
+	@tail -n 1 $(P)/logs/ci_checks.log
+	@$(OPENROAD_PYTHON) tools/check_floorplan.py $(P)/3_place.odb
+	@python3 tests/flow_checks_test.py --database $(P)/3_place.odb
+
+endif
+
+# ------------------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------------------
+include flow/top.mk

@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------------------
+# checks.mk              Project checks beside the sign-off command
+# ------------------------------------------------------------------------------
+
+# Databases and netlists of this stage are checked. Before routing, use
+# CHECK_STAGE=3_place: flat timing then runs on placed netlists with ideal
+# clocks and no parasitics.
+CHECK_STAGE      ?= final
+CHECK_TEST_STAGE ?= 3_place
+CHECK_LOGS        = build/checks/logs
+
+.PHONY: checks check-scan check-x check-flat check-targets check-tests
+
+# ------------------------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------------------------
+# $(call scan_shift,LEVEL): the top's run takes each partition from its own
+# netlist.
+define scan_shift
+set -o pipefail; python3 tools/scan_shift.py --level $(1) --database build/$(1)/$(CHECK_STAGE).odb \
+    $(if $(filter galeras,$(1)),--part-database build/galeras_part/$(CHECK_STAGE).odb) \
+    | tee $(CHECK_LOGS)/scan_$(1).log
+endef
+
+reset_x_sim = set -o pipefail; python3 tools/reset_x_sim.py | tee $(CHECK_LOGS)/reset_x.log
+
+flat_timing = set -o pipefail; python3 tools/flat_timing.py --threads $(THREADS) \
+    $(if $(filter final,$(CHECK_STAGE)),,--placed $(CHECK_STAGE)) | tee $(CHECK_LOGS)/flat_timing.log
+
+check_targets = set -o pipefail; $(OPENROAD_PYTHON) tools/check_targets.py --stage $(CHECK_STAGE) 2>&1 \
+    | grep -v "ORD-0039" | tee $(CHECK_LOGS)/targets.log
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+check-scan:
+	@mkdir -p $(CHECK_LOGS)
+	@$(call scan_shift,$(LEVEL))
+
+check-x:
+	@mkdir -p $(CHECK_LOGS)
+	@$(reset_x_sim)
+
+check-flat:
+	@mkdir -p $(CHECK_LOGS)
+	@$(flat_timing)
+
+check-targets:
+	@mkdir -p $(CHECK_LOGS)
+	@$(check_targets)
+
+check-tests:
+	@mkdir -p $(CHECK_LOGS)
+	@set -o pipefail; python3 tests/checks_test.py --stage $(CHECK_TEST_STAGE) | tee $(CHECK_LOGS)/checks_test.log
+
+# Every check runs even when an earlier one fails, and the verdict needs a
+# passing last line in each log.
+CHECK_NAMES = scan_galeras_part scan_galeras reset_x flat_timing targets
+
+checks:
+	@mkdir -p $(CHECK_LOGS)
+	@rm -f $(addprefix $(CHECK_LOGS)/,$(addsuffix .log,$(CHECK_NAMES)))
+	-@$(call scan_shift,galeras_part)
+	-@$(call scan_shift,galeras)
+	-@$(reset_x_sim)
+	-@$(flat_timing)
+	-@$(check_targets)
+	@failed=0; for name in $(CHECK_NAMES); do \
+	    verdict=$$(tail -n 1 $(CHECK_LOGS)/$$name.log 2>/dev/null); \
+	    echo "$$name: $${verdict:-FAIL: no log}"; \
+	    case "$$verdict" in "PASS: "*|"check_targets: PASS"*) ;; *) failed=1 ;; esac; \
+	done; exit $$failed

@@ -1,0 +1,130 @@
+# ------------------------------------------------------------------------------
+# top.mk                 Top-level stages, LEVEL=galeras
+# ------------------------------------------------------------------------------
+
+ifeq ($(LEVEL),galeras)
+
+export DESIGN          = galeras
+export BUILD_DIR       = build/galeras
+export SDC_FILE        = constraints/galeras.sdc
+export CLOCK_PERIOD_PS = 943
+
+# The partition comes in as its abstract, one Liberty view a corner. The tile
+# buffers and kernel stores are the kit's, with a typical view only.
+export PART_VIEWS ?= build/galeras_part/views
+export MACRO_LEFS  = $(PART_VIEWS)/galeras_part.lef \
+                     $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                     $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MACRO_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+PART_LIBS = $(PART_VIEWS)/galeras_part_SS.lib $(PART_VIEWS)/galeras_part_TT.lib \
+            $(PART_VIEWS)/galeras_part_FF.lib
+
+# RTL of the top alone: the partition's own files are left out, so its four
+# instances stay black boxes
+TOP_RTL_LIST := $(shell python3 -c 'import json; \
+    top = json.load(open("designs/galeras.json"))["files"]; \
+    part = json.load(open("designs/galeras_part.json"))["files"]; \
+    shared = ("rtl/galeras_pkg.sv", "rtl/clock_gate.sv"); \
+    print(" ".join(f for f in top if f.startswith("rtl/") and (f not in part or f in shared)))' 2>/dev/null)
+export RTL_FILES = $(TOP_RTL_LIST)
+
+# Floorplan. The spine grows with the top's logic until TOP_UTILIZATION (%)
+# of its rows is used, counting scan, port and hold buffer allowances.
+export TOP_UTILIZATION         = 50
+export HOLD_ALLOWANCE_CELLS    = 4200
+export HOLD_BUFFER_CELL        = BUFx2_ASAP7_75t_L
+
+# Routing, placement and scan
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
+export PLACE_DENSITY           = 0.55
+export SCAN_GROUPS             = clk:48-56 hclk:57
+
+T = $(BUILD_DIR)
+TOP_TIMING_INPUTS = flow/common/load.tcl flow/common/libraries.tcl flow/common/parasitics.tcl \
+                    flow/top/views.tcl $(SDC_FILE) $(MACRO_LIBS) $(PART_LIBS)
+
+# The partition's views come from its own flow when they are the default ones
+ifeq ($(PART_VIEWS),build/galeras_part/views)
+$(PART_VIEWS)/galeras_part.lef $(PART_LIBS) &:
+	$(MAKE) LEVEL=galeras_part views
+endif
+
+synth:     $(T)/synth.v $(T)/1_synth.odb
+floorplan: $(T)/2_floorplan.odb
+place:     $(T)/3_place.odb $(T)/place.png
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(T)/synth.digest: $(RTL_FILES) flow/top/synth.tcl flow/top/views.tcl flow/common/libraries.tcl \
+                   $(MACRO_LIBS) $(PART_LIBS) FORCE
+	$(call digest,$(VT) $(CLOCK_PERIOD_PS) $(RTL_FILES))
+$(T)/synth.v: $(T)/synth.digest
+	$(call run,$(T)/logs/1_synth.log,yosys -c flow/top/synth.tcl)
+	@grep -E "cells$$|Chip area" $(T)/reports/synth_stat.txt | head -n 2
+
+$(T)/1_synth.digest: $(T)/synth.v flow/part/import.tcl flow/common/libraries.tcl $(MACRO_LEFS) FORCE
+	$(call digest,$(VT))
+$(T)/1_synth.odb: $(T)/1_synth.digest
+	$(call run,$(T)/logs/1_import.log,$(OPENROAD) flow/part/import.tcl)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+$(T)/2_1_floorplan.digest: $(T)/1_synth.odb flow/top/floorplan.tcl FORCE
+	$(call digest,$(TOP_UTILIZATION) $(HOLD_ALLOWANCE_CELLS) $(HOLD_BUFFER_CELL) \
+	    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER))
+$(T)/2_1_floorplan.odb: $(T)/2_1_floorplan.digest
+	$(call run,$(T)/logs/2_1_floorplan.log,$(OPENROAD) flow/top/floorplan.tcl)
+	@cat $(T)/reports/floorplan.txt
+
+$(T)/2_2_macros.digest: $(T)/2_1_floorplan.odb flow/top/macros.py FORCE
+	$(call digest,)
+$(T)/2_2_macros.odb: $(T)/2_2_macros.digest
+	$(call run,$(T)/logs/2_2_macros.log,$(OPENROAD_PYTHON) flow/top/macros.py $(T)/2_1_floorplan.odb $@)
+
+$(T)/2_3_pdn.digest: $(T)/2_2_macros.odb flow/top/pdn.tcl FORCE
+	$(call digest,)
+$(T)/2_3_pdn.odb: $(T)/2_3_pdn.digest
+	$(call run,$(T)/logs/2_3_pdn.log,$(OPENROAD) flow/top/pdn.tcl)
+
+$(T)/2_4_pins.digest: $(T)/2_3_pdn.odb flow/top/pins.py FORCE
+	$(call digest,)
+$(T)/2_4_pins.odb: $(T)/2_4_pins.digest
+	$(call run,$(T)/logs/2_4_pins.log,$(OPENROAD_PYTHON) flow/top/pins.py $(T)/2_3_pdn.odb $@)
+
+# The partition's scan swap serves the top's own flops too
+$(T)/2_floorplan.digest: $(T)/2_4_pins.odb flow/part/scan_replace.py FORCE
+	$(call digest,)
+$(T)/2_floorplan.odb: $(T)/2_floorplan.digest
+	$(call run,$(T)/logs/2_5_scan_replace.log,$(OPENROAD_PYTHON) flow/part/scan_replace.py $(T)/2_4_pins.odb $@)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+$(T)/3_1_global_place.digest: $(T)/2_floorplan.odb flow/top/global_place.tcl flow/top/ports.tcl \
+                              $(TOP_TIMING_INPUTS) FORCE
+	$(call digest,$(PLACE_DENSITY) $(SIGNOFF_MODE))
+$(T)/3_1_global_place.odb: $(T)/3_1_global_place.digest
+	$(call run,$(T)/logs/3_1_global_place.log,$(OPENROAD) flow/top/global_place.tcl)
+	@grep -E "^(worst slack|tns)" $(T)/logs/3_1_global_place.log || true
+
+$(T)/3_2_scan.digest: $(T)/3_1_global_place.odb flow/part/scan_stitch.py FORCE
+	$(call digest,$(SCAN_GROUPS))
+$(T)/3_2_scan.odb: $(T)/3_2_scan.digest
+	$(call run,$(T)/logs/3_2_scan_stitch.log,$(OPENROAD_PYTHON) flow/part/scan_stitch.py \
+	    --report $(T)/reports/scan_chains.txt $(T)/3_1_global_place.odb $@)
+
+$(T)/3_place.digest: $(T)/3_2_scan.odb flow/top/place.tcl flow/top/ports.tcl $(TOP_TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE))
+$(T)/3_place.odb: $(T)/3_place.digest
+	$(call run,$(T)/logs/3_3_place.log,$(OPENROAD) flow/top/place.tcl)
+	@cat $(T)/reports/3_place_slack.txt
+
+$(T)/place.png: $(T)/3_place.odb flow/top/picture.py
+	$(call run,$(T)/logs/3_4_picture.log,$(OPENROAD_PYTHON) flow/top/picture.py $(T)/3_place.odb $@)
+
+endif
