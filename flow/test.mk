@@ -1,0 +1,47 @@
+# ------------------------------------------------------------------------------
+# test.mk                Checks run on every landing
+# ------------------------------------------------------------------------------
+# make test: the function checks of both levels, the partition flow through
+# placement with its checks, the early sign-off runs and the generators' own
+# tests.  The groups run side by side; each writes build/ci/NAME.result.
+
+CI_DIR  = build/ci
+CI_JOBS = ci-function-part ci-function-top ci-flow ci-units
+
+.PHONY: test $(CI_JOBS)
+
+test:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -k -j4 $(CI_JOBS) || true
+	@python3 tools/ci_summary.py $(CI_DIR)
+
+# $(call step,NAME,COMMAND): one line PASS or FAIL, the log kept
+define step
+	@echo "ci: $(1)"
+	@if $(2) > $(CI_DIR)/$(1).log 2>&1; then \
+	    echo "PASS $(1)" >> $(CI_DIR)/results.txt; \
+	else \
+	    echo "FAIL $(1) (log $(CI_DIR)/$(1).log)" >> $(CI_DIR)/results.txt; \
+	    tail -n 25 $(CI_DIR)/$(1).log; \
+	fi
+endef
+
+# Function: lock, design, bench and mutants at both levels
+ci-function-part:
+	$(call step,function_part,signoff run signoff/galeras_part.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_part)
+
+ci-function-top:
+	$(call step,function_top,signoff run signoff/galeras.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_top)
+
+# Partition flow through placement, then the early runs of both levels
+ci-flow:
+	$(call step,flow_part,$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=4 ci)
+	$(call step,early_part,signoff run signoff/galeras_part.toml --early build/galeras_part/3_place.odb --out $(CI_DIR)/early_part)
+	$(call step,views_part,$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=4 views)
+	$(call step,synth_top,$(MAKE) --no-print-directory LEVEL=galeras THREADS=4 synth)
+	$(call step,early_top,signoff run signoff/galeras.toml --early build/galeras/synth.v --out $(CI_DIR)/early_top)
+
+# Generators and the project's own scripts
+ci-units:
+	$(call step,memgen,python3 tests/memgen_test.py)
+	$(call step,model,python3 model/galeras_model.py --check)
