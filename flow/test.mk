@@ -26,12 +26,15 @@ define step
 	fi
 endef
 
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench and mutants at both levels. The list is a
+# variable because call splits its arguments at commas.
+FUNCTION_CHECKS := lock,design,bench,mutants
+
 ci-function-part:
-	$(call step,function_part,signoff run signoff/galeras_part.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_part)
+	$(call step,function_part,signoff run signoff/galeras_part.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff_part)
 
 ci-function-top:
-	$(call step,function_top,signoff run signoff/galeras.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_top)
+	$(call step,function_top,signoff run signoff/galeras.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff_top)
 
 # Partition flow through placement, then the early runs of both levels
 ci-flow:
