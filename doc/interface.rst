@@ -168,8 +168,11 @@ is the result for channel c, row y, column 16b + n as a two's complement byte,
 and 0 where 16b + n is W or more. ``st_last`` is high on the final beat of the
 tile, so a tile gives 4 H ceil(W/16) beats (256 for a 32 x 32 tile).
 
-``st_valid`` stays high with its data until ``st_ready`` is seen high. The store
-port holds two groups of four beats besides the beat on the port, and a low
+``st_valid`` stays high with its data until ``st_ready`` is seen high. The four
+beats of one row and block (channels 0 to 3) follow each other without a gap:
+after the first, second or third beat of a group is taken, ``st_valid`` is high
+again in the next cycle. The store port holds two groups of four beats besides
+the beat on the port, and a low
 ``st_ready`` stalls the drain of the banks once both are full, which lengthens
 the tile by the cycles lost. ``st_valid`` is 0 during a core reset.
 
