@@ -1,0 +1,45 @@
+.. ----------------------------------------------------------------------------
+.. index.rst              Galeras-DWC run table
+.. ----------------------------------------------------------------------------
+
+=====================
+Galeras-DWC run table
+=====================
+
+1. Runs
+=======
+
+The table below lists every run that decided something, with the stage it
+reached. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on
+the typical-only SRAM views, 28 ps setup uncertainty and the port budgets of
+the constraints. Before the clock tree the clock is ideal and the wires are
+estimated from placement, so those figures are estimates. Area is the
+standard-cell area without macros.
+
+===  ============================  =============  ========  ========  =========  ========  ===  ==========
+Run  Design and change             Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+===  ============================  =============  ========  ========  =========  ========  ===  ==========
+001  galeras_part, width 6, 7, 8   synthesis      n/a       n/a       n/a        n/a       n/a  4,081 at 8
+002  galeras_part, flat synthesis  placement      -145      n/a       n/a        n/a       n/a  n/a
+003  galeras_part, kept modules    placement      +70.1     0         n/a        n/a       n/a  4,081
+004  requantizer trial             synthesis      n/a       n/a       n/a        n/a       n/a  n/a
+005  galeras, top's own logic      placement      +46.9     0         +36.2      n/a       n/a  3,549
+006  galeras mutants               RTL            n/a       n/a       n/a        n/a       n/a  n/a
+===  ============================  =============  ========  ========  =========  ========  ===  ==========
+
+Run 002 was measured at detailed placement with an earlier RTL, so only its
+slack is kept. Hold at run 005 is with ideal clocks and no hold repair.
+Overflow and DRC counts start with the first routed database.
+
+2. Records
+==========
+
+The records below give the tool lines, the cause and the fix of each run.
+
+.. toctree::
+
+   001-strip-width
+   002-partition-placement
+   004-requantizer
+   005-top-placement
+   006-mutants
