@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# flat_timing.py         Flat timing sessions, every mode and corner
+# ------------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+MODES   = ("func", "shift")
+CORNERS = ("SS", "FF")
+SCRIPT  = "tools/flat_timing.tcl"
+
+
+def signoff_path(level, *parts):
+    return os.path.join("build/signoff", level, *parts)
+
+
+def write_netlist(database, netlist, timeout):
+    if not os.path.isfile(os.path.join(ROOT, database)):
+        raise RuntimeError("no database %s" % database)
+    script = netlist + ".tcl"
+    with open(os.path.join(ROOT, script), "w") as tcl:
+        tcl.write("read_db {%s}\nwrite_verilog {%s}\n" % (database, netlist))
+    with open(os.path.join(ROOT, netlist + ".log"), "w") as log:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script], cwd=ROOT,
+                                stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+    if result.returncode != 0 or not os.path.isfile(os.path.join(ROOT, netlist)):
+        raise RuntimeError("openroad wrote no netlist from %s (log %s.log)" % (database, netlist))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Flat timing of galeras with its four partitions")
+    parser.add_argument("--placed", metavar="STAGE",
+                        help="time netlists written from build/LEVEL/STAGE.odb, with ideal clocks and no parasitics")
+    parser.add_argument("--top-netlist", default=signoff_path("galeras", "layout/final.v"))
+    parser.add_argument("--part-netlist", default=signoff_path("galeras_part", "layout/final.v"))
+    parser.add_argument("--top-spef", default=signoff_path("galeras", "parasitics/{corner}.spef"))
+    parser.add_argument("--part-spef", default=signoff_path("galeras_part", "parasitics/{corner}.spef"))
+    parser.add_argument("--modes", default=",".join(MODES))
+    parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--work", default="build/checks/flat")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+    arguments = parser.parse_args()
+
+    work = arguments.work
+    os.makedirs(os.path.join(ROOT, work), exist_ok=True)
+    environment = dict(os.environ)
+    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+
+    # Netlists and parasitics
+    top_netlist, part_netlist = arguments.top_netlist, arguments.part_netlist
+    if arguments.placed:
+        top_netlist = os.path.join(work, "galeras_%s.v" % arguments.placed)
+        part_netlist = os.path.join(work, "galeras_part_%s.v" % arguments.placed)
+        try:
+            write_netlist("build/galeras/%s.odb" % arguments.placed, top_netlist, arguments.timeout)
+            write_netlist("build/galeras_part/%s.odb" % arguments.placed, part_netlist, arguments.timeout)
+        except (RuntimeError, OSError, subprocess.TimeoutExpired) as error:
+            print("FAIL: flat timing could not run: %s" % error)
+            return 1
+        environment["FLAT_PARASITICS"] = "none"
+        environment["FLAT_IDEAL_CLOCKS"] = "1"
+        print("note: placed netlists of %s with ideal clocks and no wire parasitics; the slacks leave out "
+              "wires and the clock tree" % arguments.placed)
+    else:
+        environment["FLAT_PARASITICS"] = "spef"
+        environment["FLAT_IDEAL_CLOCKS"] = "0"
+    environment["FLAT_TOP_NETLIST"] = top_netlist
+    environment["FLAT_PART_NETLIST"] = part_netlist
+
+    # One session a mode and corner
+    rows = []
+    failures = []
+    for mode in arguments.modes.split(","):
+        for corner in arguments.corners.split(","):
+            environment["SIGNOFF_MODE"] = mode
+            environment["FLAT_CORNER"] = corner
+            environment["FLAT_TOP_SPEF"] = arguments.top_spef.format(corner=corner)
+            environment["FLAT_PART_SPEF"] = arguments.part_spef.format(corner=corner)
+            log = os.path.join(work, "%s_%s.log" % (mode, corner))
+            command = ["sta", "-threads", str(arguments.threads), "-no_init", "-no_splash", "-exit", SCRIPT]
+            try:
+                with open(os.path.join(ROOT, log), "w") as output:
+                    result = subprocess.run(command, cwd=ROOT, env=environment, stdout=output,
+                                            stderr=subprocess.STDOUT, timeout=arguments.timeout)
+            except FileNotFoundError:
+                failures.append("%s %s: sta is not installed" % (mode, corner))
+                continue
+            except subprocess.TimeoutExpired:
+                failures.append("%s %s: sta timed out after %d s" % (mode, corner, arguments.timeout))
+                continue
+            with open(os.path.join(ROOT, log)) as output:
+                text = output.read()
+            errors = re.findall(r"^(?:FLAT FAIL: .*|Error: .*)$", text, re.M)
+            match = re.search(r"^FLAT RESULT mode \S+ corner \S+ setup (\S+) hold (\S+) tns (\S+)$", text, re.M)
+            if result.returncode != 0 or errors or not match:
+                reason = errors[0] if errors else "no result line, exit %d" % result.returncode
+                failures.append("%s %s: %s (log %s)" % (mode, corner, reason, log))
+                rows.append("%-6s %-6s %10s %10s %10s" % (mode, corner, "-", "-", "-"))
+                continue
+            setup, hold, tns = (float(value) for value in match.groups())
+            rows.append("%-6s %-6s %10.1f %10.1f %10.1f" % (mode, corner, setup, hold, tns))
+            if setup < 0:
+                failures.append("%s %s: worst setup slack %.1f ps" % (mode, corner, setup))
+            if hold < 0:
+                failures.append("%s %s: worst hold slack %.1f ps" % (mode, corner, hold))
+
+    print("%-6s %-6s %10s %10s %10s" % ("mode", "corner", "setup ps", "hold ps", "tns ps"))
+    print("\n".join(rows))
+    for failure in failures:
+        print("FAIL: " + failure)
+    if failures:
+        print("FAIL: flat timing, %d faults" % len(failures))
+        return 1
+    print("PASS: flat timing of galeras with its four partitions")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
