@@ -332,8 +332,9 @@ class Engine:
 # Cycle count
 # ------------------------------------------------------------------------------
 
-def tile_cycles(kernel, height, width, clear=True):
-    """Start-to-done cycles of the plan's budget, without the pipeline allowance."""
+def tile_cycles(kernel, height, width, clear=True, requantizers=1):
+    """Start-to-done cycles without the pipeline allowance, for one or two
+    requantizers a channel."""
     passes = len(pass_list(kernel))
     if passes and overlapped(height, width):
         rows = passes * height + LANES - 1
@@ -342,22 +343,22 @@ def tile_cycles(kernel, height, width, clear=True):
     return {
         "clear": CLEAR_CYCLES if clear else 0,
         "passes": rows * width,
-        "drain": height * ceil_div(width, 2),
+        "drain": 16 * height * ceil_div(width, 16) // requantizers,
     }
 
 
 def print_cycles(kernel, height, width):
-    parts = tile_cycles(kernel, height, width)
-    total = sum(parts.values())
     print(f"K={kernel} H={height} W={width}: {len(pass_list(kernel))} passes, "
           f"overlap {'on' if overlapped(height, width) else 'off'}")
-    print(f"  clear             {parts['clear']:>7,}")
-    print(f"  passes            {parts['passes']:>7,}")
-    print(f"  drain             {parts['drain']:>7,}")
-    print(f"  sum               {total:>7,}")
+    print(f"  {'requantizers':18s}{'2 a ch':>9s}{'1 a ch':>9s}")
+    plan = tile_cycles(kernel, height, width, requantizers=2)
+    built = tile_cycles(kernel, height, width, requantizers=1)
+    for step in ("clear", "passes", "drain"):
+        print(f"  {step:18s}{plan[step]:>9,}{built[step]:>9,}")
+    print(f"  {'sum':18s}{sum(plan.values()):>9,}{sum(built.values()):>9,}")
     if (kernel, height, width) == (31, 32, 32):
-        print(f"  pipeline allowance{PLAN_OVERHEAD:>7,}")
-        print(f"  limit             {total + PLAN_OVERHEAD:>7,}   (tile31_cycles <= {TILE31_LIMIT:,})")
+        print(f"  {'plan allowance':18s}{PLAN_OVERHEAD:>9,}")
+        print(f"  {'limit':18s}{TILE31_LIMIT:>9,}")
 
 
 # ------------------------------------------------------------------------------

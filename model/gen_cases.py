@@ -72,6 +72,7 @@ IMAGE_WORDS_BY_ID, KERNEL_BEATS_BY_ID = build_inputs()
 
 def spread(kernel, first_shift=0):
     """Scale and shift that keep most results of random data inside INT8."""
+    # a KxK sum of random INT8 products has a deviation of about 5461 K
     sigma = 5461.0 * max(1, kernel)
     base = int(math.log2(sigma))
     shifts = [base + first_shift + c for c in range(CHANNELS)]
@@ -150,6 +151,12 @@ def run_kernels(s):
             ("kn_k16", 16, 8, 8, 1), ("kn_k17", 17, 4, 9, 0), ("kn_k24", 24, 4, 8, 1),
             ("kn_k25", 25, 3, 6, 0), ("kn_k31", 31, 4, 5, 1), ("kn_k0", 0, 6, 20, 0)):
         s.tile(name, cfg(kernel, height, width, kernel_set=kset))
+    # pass timing: pairs that differ only in the number of passes
+    for name, kernel, height, width in (
+            ("kn_t9", 9, 16, 16), ("kn_k13", 13, 16, 16), ("kn_t9n", 9, 15, 16),
+            ("kn_t13n", 13, 15, 16), ("kn_t5w", 5, 8, 32), ("kn_t17w", 17, 8, 32)):
+        s.tile(name, cfg(kernel, height, width))
+
     # same buffers, new tile data, then a new kernel set 0
     s.load_image(IMG_C)
     s.tile("kn_newimg", cfg(7, 16, 16))
@@ -221,6 +228,8 @@ def run_backpressure(s):
     s.load(6, garbage_beats(6))
     s.load(7, garbage_beats(7))
     s.tile("bp_t3", cfg(5, 8, 16, kernel_set=1))
+    # ld_sel moves to 7 after the first beat, which must not change the destination
+    s.load(0, IMAGE_WORDS_BY_ID[IMG_B][0])
     s.tile("bp_t4", cfg(5, 8, 16, kernel_set=0))
     s.load(2, IMAGE_WORDS_BY_ID[IMG_B][2] + IMAGE_WORDS_BY_ID[IMG_C][2][0:4])
     s.tile("bp_wrap", cfg(5, 8, 16, kernel_set=1))
@@ -344,40 +353,28 @@ RUNS = (
 
 
 def requant_stats(records):
-    """Counts ties rounded each way and clamps over the requant run."""
-    stats = {"tie_up": 0, "tie_down": 0, "tie_negative": 0, "clamp_high": 0, "clamp_low": 0,
-             "beyond_32_bits": 0}
-    engine_accumulators = {}
-    for name, kernel, clear, bias, scale, shift in REQUANT_SETS:
-        config, _, _ = records.entries[name]
+    """Ties rounded each way, clamps and 33-bit sums over the requant run."""
+    stats = dict(tie_up=0, tie_down=0, tie_negative=0, clamp_high=0, clamp_low=0, beyond_32_bits=0)
+    for name, kernel, clear, _, _, _ in REQUANT_SETS:
+        config = records.entries[name][0]
         for c in range(CHANNELS):
             weight = (1, -1, 127, -128)[c]
             for y in range(32):
                 for x in range(32):
-                    if kernel == 0 and clear:
-                        accumulator = 0
-                    else:
-                        pixel = ramp_value(c, y, x)
-                        accumulator = weight * pixel
-                    engine_accumulators[(c, y, x)] = accumulator
+                    # K = 1 leaves weight * pixel, which later K = 0 tiles keep
+                    accumulator = 0 if kernel == 0 and clear else weight * ramp_value(c, y, x)
                     value = accumulator + config.bias[c]
+                    product = value * config.scale[c]
+                    shift = config.shift[c]
+                    result = requantize(accumulator & MASK32, config.bias[c], config.scale[c], shift)
+                    floor = product >> shift
                     if not -2 ** 31 <= value < 2 ** 31:
                         stats["beyond_32_bits"] += 1
-                    product = value * config.scale[c]
-                    s = config.shift[c]
-                    if s and product % (1 << s) == 1 << (s - 1):
-                        q = requantize(accumulator & MASK32, config.bias[c], config.scale[c], s)
-                        floor = product >> s
-                        if -128 <= floor + 1 <= 127 and -128 <= floor <= 127:
-                            stats["tie_up" if q == floor + 1 else "tie_down"] += 1
-                            if product < 0:
-                                stats["tie_negative"] += 1
-                    q = requantize(accumulator & MASK32, config.bias[c], config.scale[c], s)
-                    exact = product >> s
-                    if q == 127 and exact > 127:
-                        stats["clamp_high"] += 1
-                    if q == -128 and exact < -128:
-                        stats["clamp_low"] += 1
+                    if shift and product % (1 << shift) == 1 << (shift - 1) and -128 <= floor < 127:
+                        stats["tie_up" if result == floor + 1 else "tie_down"] += 1
+                        stats["tie_negative"] += product < 0
+                    stats["clamp_high"] += result == 127 and floor > 127
+                    stats["clamp_low"] += result == -128 and floor < -128
     return stats
 
 

@@ -266,7 +266,6 @@ module galeras_tb;
   bit match_first;
   bit match_second;
 
-  int tiles_pushed    = 0;
   int tiles_completed = 0;
   int done_due        = -1;
   int done_maybe      = -1;
@@ -278,14 +277,12 @@ module galeras_tb;
     expect_first.push_back(find_record(name));
     expect_second.push_back(-1);
     expect_pin.push_back(pin);
-    tiles_pushed++;
   endfunction
 
   function automatic void expect_either(input string first, input string second, input int pin);
     expect_first.push_back(find_record(first));
     expect_second.push_back(find_record(second));
     expect_pin.push_back(pin);
-    tiles_pushed++;
   endfunction
 
   function automatic int outstanding_tiles();
@@ -368,7 +365,9 @@ module galeras_tb;
   // ---------------------------------------------------------------------------
 
   int           reset_edges = 0;
+  int           release_edges = 0;
   bit           powered_up = 1'b0;
+  bit           group_open = 1'b0;
   bit           store_stalled = 1'b0;
   logic [127:0] stalled_data;
   logic         stalled_last;
@@ -396,9 +395,18 @@ module galeras_tb;
           fail("done high during core reset");
       end
       store_stalled = 1'b0;
+      group_open    = 1'b0;
+      release_edges = 0;
     end else begin
       reset_edges = 0;
       powered_up  = 1'b1;
+
+      // the four-stage synchronizer keeps the core in reset for four edges
+      if (release_edges < 5)
+        release_edges++;
+      if (release_edges <= 4 && (ld_ready || st_valid || done))
+        fail($sformatf("ld_ready %0d, st_valid %0d, done %0d at edge %0d after rst_n rose",
+                       ld_ready, st_valid, done, release_edges));
 
       if (store_stalled && (!st_valid || st_data !== stalled_data || st_last !== stalled_last))
         fail("st_valid dropped or st_data/st_last changed before st_ready");
@@ -420,8 +428,14 @@ module galeras_tb;
       if (cycle >= done_maybe)
         done_maybe = -1;
 
-      if (st_valid && st_ready)
+      // the four beats of one row and block follow each other without a gap
+      if (group_open && !st_valid)
+        fail("st_valid low between two beats of a group of four");
+      group_open = 1'b0;
+      if (st_valid && st_ready) begin
         store_beat(st_data, st_last);
+        group_open = tile_active && beat_index % 4 != 0;
+      end
     end
   end
 
@@ -478,10 +492,11 @@ module galeras_tb;
 
   // One burst: count words from offset, then tail_count words from tail_offset.
   // With align = 0 the first beat is driven at once, for a beat in the first
-  // cycle after a reset.
+  // cycle after a reset. A later_select shows another ld_sel after the first
+  // beat, which the port must ignore.
   task automatic load_burst(input int select, input int source, input int offset, input int count,
                             input int tail_offset = 0, input int tail_count = 0,
-                            input bit align = 1'b1);
+                            input bit align = 1'b1, input int later_select = -1);
     int total = count + tail_count;
     if (align)
       @(negedge clk);
@@ -492,7 +507,7 @@ module galeras_tb;
         @(negedge clk);
       end
       ld_valid = 1'b1;
-      ld_sel   = 3'(select);
+      ld_sel   = 3'(n == 0 || later_select < 0 ? select : later_select);
       ld_last  = n == total - 1;
       ld_data  = n < count ? source_word(source, offset + n)
                             : source_word(source, tail_offset + n - count);
@@ -716,6 +731,48 @@ module galeras_tb;
     pin_tile(name);
   endtask
 
+  // Cycles from the edge that first samples start high to the done edge.
+  task automatic timed_tile(input string name, output int cycles);
+    configure(name);
+    expect_tile(name, PIN_TILE);
+    cycles = 0;
+    @(negedge clk);
+    start = 1'b1;
+    do begin
+      @(posedge clk);
+      cycles++;
+    end while (!done);
+    @(negedge clk);
+    start = 1'b0;
+    cycles--;
+  endtask
+
+  function automatic int pass_rows(input int record);
+    int kernel = int'(record_shape(record)[4:0]);
+    int height = int'(record_shape(record)[9:5]) + 1;
+    int width  = int'(record_shape(record)[14:10]) + 1;
+    int passes = ((kernel + 3) / 4) * ((kernel + 7) / 8);
+    if (passes == 0)
+      return 0;
+    if (height % 4 == 0 && width >= 8)
+      return passes * height + 3;
+    return passes * (height + 3);
+  endfunction
+
+  // Rows run back to back, so two tiles that differ only in K differ in
+  // time by exactly the extra rows of W cycles.
+  task automatic check_pass_time(input string fewer, input string more);
+    int fewer_cycles;
+    int more_cycles;
+    int width = int'(record_shape(find_record(more))[14:10]) + 1;
+    int extra = (pass_rows(find_record(more)) - pass_rows(find_record(fewer))) * width;
+    timed_tile(fewer, fewer_cycles);
+    timed_tile(more, more_cycles);
+    if (more_cycles - fewer_cycles != extra)
+      fail($sformatf("%s takes %0d cycles and %s %0d: %0d more, expected %0d for the extra rows",
+                     fewer, fewer_cycles, more, more_cycles, more_cycles - fewer_cycles, extra));
+  endtask
+
   task automatic ahb_start(input string name);
     logic [31:0] status;
     ahb_write_read(REG_CTRL, record_ctrl(find_record(name)) | 32'h1, REG_STATUS, status);
@@ -770,21 +827,11 @@ module galeras_tb;
   // ---------------------------------------------------------------------------
 
   task automatic run_workload();
-    int cycles = 0;
+    int cycles;
     load_image(IMG_A);
     load_kernel(KER_A, 0);
-    configure("wl_k31");
-    expect_tile("wl_k31", PIN_TILE);
-
-    @(negedge clk);
-    start = 1'b1;
-    do begin
-      @(posedge clk);
-      cycles++;
-    end while (!done);
-    @(negedge clk);
-    start = 1'b0;
-    $display("FIGURE tile31_cycles %0d", cycles - 1);
+    timed_tile("wl_k31", cycles);
+    $display("FIGURE tile31_cycles %0d", cycles);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -810,6 +857,10 @@ module galeras_tb;
     run_tile("kn_k25");
     run_tile("kn_k31");
     run_tile("kn_k0");
+
+    check_pass_time("kn_t9", "kn_k13");
+    check_pass_time("kn_t9n", "kn_t13n");
+    check_pass_time("kn_t5w", "kn_t17w");
 
     // new data through the same buffers, then a kernel set reloaded
     load_image(IMG_C);
@@ -947,6 +998,7 @@ module galeras_tb;
         st_ready_mode = READY_RANDOM;
       end
     join
+    load_burst(0, FROM_IMAGES, 1024 * IMG_B, 256, 0, 0, 1'b1, 7);
     run_tile("bp_t4");
 
     // 260 beats into a 256-word buffer wrap onto words 0..3
@@ -1401,6 +1453,7 @@ module galeras_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload":  watchdog_cycles = 60000;
+      "kernels":   watchdog_cycles = 60000;
       default:     watchdog_cycles = 40000;
     endcase
     wait (clocks_running);
