@@ -34,7 +34,7 @@ estimated wires and rests on typical-only SRAM views, so it is an estimate.
 | SRAM orientation | never turned 90 degrees | R0 and MY only | run 005 |
 | SLVT share | at most 35% of cells | 0% (LVT only so far) | runs 003, 005 |
 | Static IR drop | 3% per rail, 1.5% a level | not measured | |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 75% | run 006 |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 006 |
 | Line and branch coverage | 90% from RTL freeze | not measured | |
 | Sign-off at both levels | SIGNOFF PASS | not run (placement only) | |
 
