@@ -26,9 +26,9 @@ define step
 	fi
 endef
 
-# Function: lock, design, bench and mutants at both levels. The list is a
+# Function: lock, design, bench, coverage and mutants at both levels. The list is a
 # variable because call splits its arguments at commas.
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function-part:
 	$(call step,function_part,signoff run signoff/galeras_part.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff_part)

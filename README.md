@@ -35,7 +35,7 @@ estimated wires and rests on typical-only SRAM views, so it is an estimate.
 | SLVT share | at most 35% of cells | 0% (LVT only so far) | runs 003, 005 |
 | Static IR drop | 3% per rail, 1.5% a level | not measured | |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 006 |
-| Line and branch coverage | 90% from RTL freeze | not measured | |
+| Line and branch coverage | 90% from RTL freeze | top 99.1% lines, 98.2% branches; partition 100%, 100% | `signoff --only coverage` |
 | Sign-off at both levels | SIGNOFF PASS | not run (placement only) | |
 
 ## What is closed and what is open
@@ -61,7 +61,7 @@ KLayout and Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks (CI): lock, design, bench and mutants at both levels, the partition flow through placement with its checks, early sign-off runs of both levels, generator tests |
+| `make test` | The landing checks (CI): lock, design, bench, coverage and mutants at both levels, the partition flow through placement with its checks, early sign-off runs of both levels, generator tests |
 | `make place` | Partition from RTL to detailed placement (`build/galeras_part/3_place.odb`) |
 | `make views` | Partition abstract LEF and Liberty for SS, TT and FF |
 | `make LEVEL=galeras place` | Top from RTL to detailed placement, reading the partition views |
