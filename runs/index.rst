@@ -16,16 +16,17 @@ the constraints. Before the clock tree the clock is ideal and the wires are
 estimated from placement, so those figures are estimates. Area is the
 standard-cell area without macros.
 
-===  ============================  =============  ========  ========  =========  ========  ===  ==========
-Run  Design and change             Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
-===  ============================  =============  ========  ========  =========  ========  ===  ==========
-001  galeras_part, width 6, 7, 8   synthesis      n/a       n/a       n/a        n/a       n/a  4,081 at 8
-002  galeras_part, flat synthesis  placement      -145      n/a       n/a        n/a       n/a  n/a
-003  galeras_part, kept modules    placement      +70.1     0         n/a        n/a       n/a  4,081
-004  requantizer trial             synthesis      n/a       n/a       n/a        n/a       n/a  n/a
-005  galeras, top's own logic      placement      +46.9     0         +36.2      n/a       n/a  3,549
-006  galeras mutants               RTL            n/a       n/a       n/a        n/a       n/a  n/a
-===  ============================  =============  ========  ========  =========  ========  ===  ==========
+===  ==================================  =============  ========  ========  =========  ========  ===  ==========
+Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+===  ==================================  =============  ========  ========  =========  ========  ===  ==========
+001  galeras_part, width 6, 7, 8         synthesis      n/a       n/a       n/a        n/a       n/a  4,081 at 8
+002  galeras_part, flat synthesis        placement      -145      n/a       n/a        n/a       n/a  n/a
+003  galeras_part, kept modules          placement      +70.1     0         n/a        n/a       n/a  4,081
+004  requantizer trial                   synthesis      n/a       n/a       n/a        n/a       n/a  n/a
+005  galeras, top's own logic            placement      +46.9     0         +36.2      n/a       n/a  3,549
+006  galeras mutants                     RTL            n/a       n/a       n/a        n/a       n/a  n/a
+007  galeras_part, tree with cut leaves  global route   +24.8     0         +9.3       0         n/a  n/a
+===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
 slack is kept. Hold at run 005 is with ideal clocks and no hold repair.
@@ -43,3 +44,4 @@ The records below give the tool lines, the cause and the fix of each run.
    004-requantizer
    005-top-placement
    006-mutants
+   007-partition-clock-tree
