@@ -17,7 +17,7 @@ export THREADS SIGNOFF_MODE VT
 OPENROAD        = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan place views ci FORCE
+.PHONY: synth floorplan place cts route final views signoff-part ci FORCE
 FORCE:
 
 # ------------------------------------------------------------------------------
@@ -60,12 +60,14 @@ export SYNTH_KEEP_MODULES = bank lane
 RTL_LIST := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/galeras_part.json"))["files"] if not f.startswith("models/")))' 2>/dev/null)
 export RTL_FILES = $(or $(RTL_LIST),rtl/galeras_pkg.sv rtl/clock_gate.sv rtl/acc_ram.sv rtl/row_shifter.sv rtl/lane.sv rtl/crossbar.sv rtl/bank.sv rtl/clear_drain.sv rtl/galeras_part.sv)
 
-# Floorplan. CORE_WIDTH and CORE_HEIGHT (um) stay empty until RTL freeze, and
-# the core is sized from the synthesized area until then.
+# Floorplan. Until RTL freeze the core was sized from the synthesized area
+# at CORE_UTILIZATION and CORE_ASPECT_RATIO. From RTL freeze the outline is
+# fixed at the core that sizing gave for the frozen RTL: 149.04 x 99.36 um,
+# a die of 151.2 x 101.52 um (1.5:1).
 export CORE_UTILIZATION        = 48
 export CORE_ASPECT_RATIO       = 1.5
-export CORE_WIDTH              =
-export CORE_HEIGHT             =
+export CORE_WIDTH              = 149.04
+export CORE_HEIGHT             = 99.36
 export CORE_MARGIN             = 1.08
 export HOLD_ALLOWANCE_CELLS    = 2900
 export HOLD_BUFFER_CELL        = BUFx2_ASAP7_75t_L
@@ -89,11 +91,17 @@ FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_WIDTH) $(CO
                      $(MIN_CLOCK_ROUTING_LAYER)
 TIMING_INPUTS = flow/common/load.tcl flow/common/libraries.tcl flow/common/parasitics.tcl $(SDC_FILE) $(MACRO_LIBS)
 
+FINAL_FILES = $(P)/final.odb $(P)/final.def $(P)/final.v $(P)/final.spef
+
 synth:     $(P)/synth.v $(P)/1_synth.odb
 floorplan: $(P)/2_floorplan.odb
 place:     $(P)/3_place.odb $(P)/place.png
+cts:       $(P)/4_cts.odb
+route:     $(P)/5_route.odb
+final:     $(FINAL_FILES) $(P)/final.gds
 views:     $(P)/views/galeras_part.lef $(P)/views/galeras_part_SS.lib \
-           $(P)/views/galeras_part_TT.lib $(P)/views/galeras_part_FF.lib
+           $(P)/views/galeras_part_TT.lib $(P)/views/galeras_part_FF.lib \
+           $(P)/views/galeras_part.v $(P)/views/galeras_part.spef $(P)/views/galeras_part.sdc
 
 # Synthesis
 $(P)/synth.digest: $(RTL_FILES) flow/part/synth.tcl flow/common/libraries.tcl $(MACRO_LIBS) FORCE
@@ -161,11 +169,68 @@ $(P)/3_place.odb: $(P)/3_place.digest
 $(P)/place.png: $(P)/3_place.odb flow/part/image.py
 	$(call run,$(P)/logs/3_4_image.log,$(PYTHON_EXE) flow/part/image.py $(P)/3_place.def $@)
 
-# Abstract views for the top, one session a corner
-$(P)/views/galeras_part.lef: $(P)/3_place.odb flow/part/abstract.tcl $(TIMING_INPUTS)
-	$(call run,$(P)/logs/4_abstract_lef.log,env ABSTRACT=lef $(OPENROAD) flow/part/abstract.tcl)
-$(P)/views/galeras_part_%.lib: $(P)/3_place.odb flow/part/abstract.tcl $(TIMING_INPUTS)
-	$(call run,$(P)/logs/4_abstract_$*.log,env ABSTRACT=$* $(OPENROAD) flow/part/abstract.tcl)
+# Clock tree and timing repair
+$(P)/4_cts.digest: $(P)/3_place.odb flow/part/cts.tcl $(TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE) $(BANK_MASTER) $(MACRO_PIN_KEEPOUT))
+$(P)/4_cts.odb: $(P)/4_cts.digest
+	$(call run,$(P)/logs/4_cts.log,$(OPENROAD) flow/part/cts.tcl)
+	@cat $(P)/reports/4_cts_slack.txt
+
+# Routing. The adjustments are the share of each layer's tracks that global
+# routing leaves free for the detailed router.
+export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
+# The RVT clock gates need RVT fill beside them, since the filler must match
+# the implant of its neighbours.
+FILL_NAMES = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS = $(foreach name,$(FILL_NAMES),$(name)_ASAP7_75t_$(VT) $(name)_ASAP7_75t_R)
+
+$(P)/5_1_grt.digest: $(P)/4_cts.odb flow/part/global_route.tcl $(TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE) $(ROUTING_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER))
+$(P)/5_1_grt.odb: $(P)/5_1_grt.digest
+	$(call run,$(P)/logs/5_1_global_route.log,$(OPENROAD) flow/part/global_route.tcl)
+	@grep -E "^Total|^M[0-9]" $(P)/logs/5_1_global_route.log | tail -n 8
+	@cat $(P)/reports/5_1_grt_slack.txt
+
+$(P)/5_route.digest: $(P)/5_1_grt.odb flow/part/detail_route.tcl flow/common/libraries.tcl FORCE
+	$(call digest,$(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER))
+$(P)/5_route.odb: $(P)/5_route.digest
+	$(call run,$(P)/logs/5_2_detail_route.log,$(OPENROAD) flow/part/detail_route.tcl)
+	@grep -E "Number of violations|Total wire length" $(P)/logs/5_2_detail_route.log | tail -n 2
+
+# Final database, netlist, parasitics and layout
+$(P)/final.digest: $(P)/5_route.odb flow/part/finish.tcl $(TIMING_INPUTS) FORCE
+	$(call digest,$(FILL_CELLS))
+$(FINAL_FILES) &: $(P)/final.digest
+	$(call run,$(P)/logs/6_finish.log,$(OPENROAD) flow/part/finish.tcl)
+	@grep -E "^(worst slack|tns)" $(P)/reports/6_final_timing.txt
+
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT)_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT)_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+$(P)/final.gds: $(P)/final.def flow/part/stream.py $(MACRO_LEFS)
+	$(call run,$(P)/logs/6_stream.log,$(PYTHON_EXE) flow/part/stream.py \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(P)/final.def --top $(DESIGN) \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEF) $(abspath $(MACRO_LEFS)) \
+	    --gds $(CELL_GDS) --black-box $(BANK_MASTER) --out $@)
+	@tail -n 1 $(P)/logs/6_stream.log
+
+# Hand-off views from the routed database, one session a corner
+$(P)/views/galeras_part.lef: $(P)/final.odb flow/part/abstract.tcl
+	$(call run,$(P)/logs/7_abstract_lef.log,env ABSTRACT=lef $(OPENROAD) flow/part/abstract.tcl)
+$(P)/views/galeras_part_%.lib: $(P)/final.odb $(P)/final.spef flow/part/abstract.tcl $(TIMING_INPUTS)
+	$(call run,$(P)/logs/7_abstract_$*.log,env ABSTRACT=$* $(OPENROAD) flow/part/abstract.tcl)
+$(P)/views/galeras_part.v: $(P)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(P)/views/galeras_part.spef: $(P)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(P)/views/galeras_part.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sign-off of the partition, every check
+signoff-part: $(P)/final.gds $(FINAL_FILES)
+	signoff run signoff/galeras_part.toml --out build/signoff/galeras_part
 
 # CI: synthesis through placement and scan, then the flow checks on the
 # legalized database, where the keep-outs must hold
@@ -187,3 +252,28 @@ include flow/top.mk
 # Landing checks
 # ------------------------------------------------------------------------------
 include flow/test.mk
+
+# ------------------------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------------------------
+# make signoff: the partition from RTL to GDS and its hand-off views, the top
+# on those views to GDS, the sign-off command on each level (the partition
+# first, since the top's run reads its verdict), then the project's own
+# checks. Every step runs even when an earlier one fails; the target fails if
+# any of them did, and a level that is only OPEN still shows its verdict.
+include flow/checks.mk
+
+SIGNOFF_LOGS = build/signoff/logs
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=$(THREADS) final views || status=1; \
+	$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) finish || status=1; \
+	for level in galeras_part galeras; do \
+	    signoff run signoff/$$level.toml --out build/signoff/$$level > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
+	    echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log)"; \
+	done; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) checks || status=1; \
+	exit $$status

@@ -117,10 +117,13 @@ set_output_delay {*}$fabric_edge -min 0    $fabric_scan_out
 # ------------------------------------------------------------------------------
 # rst_n and hresetn assert asynchronously into their reset synchronizers and,
 # with test_mode high, drive the reset nets directly. Bound them to one core
-# period from the pin and drop their hold checks, because release is
-# resynchronized inside.
+# period of the mode from the pin and drop their hold checks, because release
+# is resynchronized inside. In shift mode the bypassed reset also reaches
+# output ports through logic (hresetn to hrdata), and a 943 ps bound there
+# would sit below the 1 ns output budget, so the bound is the 10 ns shift
+# period.
 set reset_ports [get_ports {rst_n hresetn}]
-set_max_delay 943 -ignore_clock_latency -from $reset_ports
+set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ------------------------------------------------------------------------------

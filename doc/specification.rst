@@ -413,23 +413,23 @@ Core at 48%                                       11,014
 A 1.5:1 rectangle of 11,014 um2 is 128.5 x 85.7 um, so the planned outline is
 about 129 x 86 um.
 
-Until RTL freeze the floorplan script sizes the core from the synthesized
-netlist instead, adding the area that later steps insert. The trial synthesis
-of the current RTL gives the figures in the table below, which move with the
-RTL until it is frozen.
+Until RTL freeze the floorplan script sized the core from the synthesized
+netlist instead, adding the area that later steps insert. The synthesis of
+the frozen RTL gives the figures in the table below, and the core that they
+gave is now fixed (section 10).
 
 ================================================  ==================
 Item                                              Value
 ================================================  ==================
-Cells after synthesis (5,005 flops)               30,373
-Cell area                                         4,080.8 um2
+Cells after synthesis (5,005 flops)               30,384
+Cell area                                         4,081.3 um2
 Scan flop allowance (``SDFHx1`` for each flop)    364.9 um2
 Port buffer allowance (348 ``BUFx4``)             35.5 um2
 Hold buffer allowance (2,900 ``BUFx2``,           211.4 um2
 an estimate)
-Tap cell estimate                                 84.9 um2
+Tap cell estimate                                 85.8 um2
 Bank area                                         2,166.9 um2
-Instance area                                     6,944.3 um2
+Instance area                                     6,945.8 um2
 Core                                              149.040 x 99.360 um
 Die, with a 1.08 um margin                        151.200 x 101.520 um
 ================================================  ==================
@@ -889,6 +889,30 @@ with a 7 x 7 and a 13 x 13 tile (R4).
 10. RTL freeze
 ==============
 
-The RTL is not frozen yet. The partition outline of section 5.1 is fixed at RTL
-freeze from the placed area of the first synthesis, and joins the locked limits
-then.
+The RTL is frozen at commit 5ec69cf, the last commit that changed ``rtl/``.
+The first full pass through routing, GDS and the sign-off runs of both levels
+(run records 008 and 009) called for no RTL change: the partition met setup
+at SS and hold at FF after routing, and the misses that remain are in the
+flow, the layout and the constraints, not in the logic. The ports of both
+levels, the twelve-run bench and the coverage and mutant results stand on
+this RTL.
+
+The partition outline is fixed from RTL freeze at the size that the first
+synthesis of the frozen RTL gave (section 5.1):
+
+==============================  ============================
+Item                            Value
+==============================  ============================
+Core                            149.040 x 99.360 um
+Die (1.08 um margin)            151.200 x 101.520 um
+Aspect ratio                    1.500
+Starting utilization            46.9% of the core (target 48%)
+==============================  ============================
+
+The flow takes the core as given (``CORE_WIDTH`` and ``CORE_HEIGHT``) and no
+longer sizes it from the netlist, so the top's floorplan keeps its spine and
+channels whatever later edits do to the partition's area.
+
+A later RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit message and in the run record of the run that
+follows it.

@@ -36,12 +36,12 @@ ci-function-part:
 ci-function-top:
 	$(call step,function_top,signoff run signoff/galeras.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff_top)
 
-# Partition flow through placement, then the early runs of both levels
+# Partition flow through placement, then the early runs of both levels. The
+# top's netlist black-boxes the partition, so it needs no partition views.
 ci-flow:
 	$(call step,flow_part,$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=4 ci)
 	$(call step,early_part,signoff run signoff/galeras_part.toml --early build/galeras_part/3_place.odb --out $(CI_DIR)/early_part)
-	$(call step,views_part,$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=4 views)
-	$(call step,synth_top,$(MAKE) --no-print-directory LEVEL=galeras THREADS=4 synth)
+	$(call step,synth_top,$(MAKE) --no-print-directory LEVEL=galeras THREADS=4 build/galeras/synth.v)
 	$(call step,early_top,signoff run signoff/galeras.toml --early build/galeras/synth.v --out $(CI_DIR)/early_top)
 
 # Generators and the project's own scripts

@@ -20,13 +20,11 @@ export MACRO_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 PART_LIBS = $(PART_VIEWS)/galeras_part_SS.lib $(PART_VIEWS)/galeras_part_TT.lib \
             $(PART_VIEWS)/galeras_part_FF.lib
 
-# RTL of the top alone: the partition's own files are left out, so its four
-# instances stay black boxes
+# RTL of the whole design with the bank's model. Synthesis black-boxes the
+# partition by name, so its files give its ports and are not elaborated.
 TOP_RTL_LIST := $(shell python3 -c 'import json; \
     top = json.load(open("designs/galeras.json"))["files"]; \
-    part = json.load(open("designs/galeras_part.json"))["files"]; \
-    shared = ("rtl/galeras_pkg.sv", "rtl/clock_gate.sv"); \
-    print(" ".join(f for f in top if f.startswith("rtl/") and (f not in part or f in shared)))' 2>/dev/null)
+    print(" ".join(f for f in top if f.startswith("rtl/") or f == "models/sram2p_128x64_bm.v"))' 2>/dev/null)
 export RTL_FILES = $(TOP_RTL_LIST)
 
 # Floorplan. The spine grows with the top's logic until TOP_UTILIZATION (%)
@@ -42,6 +40,14 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export PLACE_DENSITY           = 0.55
 export SCAN_GROUPS             = clk:48-56 hclk:57
 
+# Clock tree and repair. The hold margin covers the move from the partition's
+# placed views to its routed ones.
+export HOLD_MARGIN_PS          = 15
+
+# GDS: the kit's SRAMs have no layout and stay black boxes
+export PART_GDS                = build/galeras_part/final.gds
+GDS_BLACK_BOXES                = fakeram_256x128|fakeram_256x64|sram2p_128x64_bm
+
 T = $(BUILD_DIR)
 TOP_TIMING_INPUTS = flow/common/load.tcl flow/common/libraries.tcl flow/common/parasitics.tcl \
                     flow/top/views.tcl $(SDC_FILE) $(MACRO_LIBS) $(PART_LIBS)
@@ -55,12 +61,16 @@ endif
 synth:     $(T)/synth.v $(T)/1_synth.odb
 floorplan: $(T)/2_floorplan.odb
 place:     $(T)/3_place.odb $(T)/place.png
+.PHONY: cts groute route finish signoff-top
+cts:       $(T)/4_cts.odb
+groute:    $(T)/5_1_grt.odb
+route:     $(T)/5_route.odb
+finish:    $(T)/final.odb $(T)/final.gds
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-$(T)/synth.digest: $(RTL_FILES) flow/top/synth.tcl flow/top/views.tcl flow/common/libraries.tcl \
-                   $(MACRO_LIBS) $(PART_LIBS) FORCE
+$(T)/synth.digest: $(RTL_FILES) flow/top/synth.tcl flow/common/libraries.tcl $(MACRO_LIBS) FORCE
 	$(call digest,$(VT) $(CLOCK_PERIOD_PS) $(RTL_FILES))
 $(T)/synth.v: $(T)/synth.digest
 	$(call run,$(T)/logs/1_synth.log,yosys -c flow/top/synth.tcl)
@@ -126,5 +136,56 @@ $(T)/3_place.odb: $(T)/3_place.digest
 
 $(T)/place.png: $(T)/3_place.odb flow/top/picture.py
 	$(call run,$(T)/logs/3_4_picture.log,$(OPENROAD_PYTHON) flow/top/picture.py $(T)/3_place.odb $@)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+$(T)/4_cts.digest: $(T)/3_place.odb flow/top/cts.tcl flow/top/clock.tcl $(TOP_TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS))
+$(T)/4_cts.odb: $(T)/4_cts.digest
+	$(call run,$(T)/logs/4_cts.log,$(OPENROAD) flow/top/cts.tcl)
+	@head -n 2 $(T)/reports/clock_tree.txt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+$(T)/5_1_grt.digest: $(T)/4_cts.odb flow/top/global_route.tcl $(TOP_TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+$(T)/5_1_grt.odb: $(T)/5_1_grt.digest
+	$(call run,$(T)/logs/5_1_grt.log,$(OPENROAD) flow/top/global_route.tcl)
+	@cat $(T)/reports/5_1_grt_slack.txt
+
+$(T)/5_route.digest: $(T)/5_1_grt.odb flow/top/route.tcl FORCE
+	$(call digest,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+$(T)/5_route.odb: $(T)/5_route.digest
+	$(call run,$(T)/logs/5_2_route.log,$(OPENROAD) flow/top/route.tcl)
+	@grep -E "Total wire length|Number of violations" $(T)/logs/5_2_route.log | tail -n 2
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+$(T)/final.digest: $(T)/5_route.odb flow/top/finish.tcl flow/top/clock.tcl $(TOP_TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE))
+$(T)/final.odb $(T)/final.def $(T)/final.v &: $(T)/final.digest
+	$(call run,$(T)/logs/6_finish.log,$(OPENROAD) flow/top/finish.tcl)
+	@cat $(T)/reports/6_final_slack.txt
+
+# The partitions' own GDS stands in for their abstract
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEFS)
+TOP_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+           $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PART_GDS)
+$(T)/final.gds: $(T)/final.def $(PART_GDS) flow/top/stream.py
+	$(call run,$(T)/logs/6_stream.log,klayout -b -r flow/top/stream.py -rd design=$(DESIGN) \
+	    -rd def_file=$(T)/final.def -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS)" \
+	    -rd blackbox="$(GDS_BLACK_BOXES)" -rd out=$@)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# The top's run needs the partition's own whole run first, on the same GDS.
+signoff-top: $(T)/final.odb $(T)/final.gds
+	signoff run signoff/galeras.toml --out build/signoff/galeras
 
 endif

@@ -55,6 +55,14 @@ stage  = "layout"
 reason = "the RTL ties scan_out to 0, and the chains are stitched by location after placement"
 
 # ------------------------------------------------------------------------------
+# Inputs read in part
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["seq_pass*"]
+reason = "the sequencer sends each slot's whole pass index to every partition, which needs only its lowest bit (the parity that selects the accumulator half), so the upper bits are left unread"
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 # Every partition port is a flop, so each boundary path is flop, top wiring and

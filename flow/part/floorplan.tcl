@@ -70,6 +70,8 @@ set tap_area 0.0
 if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
     set core_width  $::env(CORE_WIDTH)
     set core_height $::env(CORE_HEIGHT)
+    set rows        [expr {$core_height / $row_height}]
+    set tap_area    [expr {$rows * (ceil($core_width / 25.0) + 2) * [master_area $tap_cell]}]
 } else {
     for {set pass 0} {$pass < 3} {incr pass} {
         set core_area   [expr {($instance_area + $tap_area) / $utilization}]

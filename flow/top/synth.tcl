@@ -4,7 +4,6 @@
 
 yosys -import
 source flow/common/libraries.tcl
-source flow/top/views.tcl
 
 set design    $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
@@ -14,13 +13,14 @@ set flow_home $::env(FLOW_HOME)
 # ------------------------------------------------------------------------------
 # Read
 # ------------------------------------------------------------------------------
-# The partition is read from its slow-corner Liberty, so the RTL below leaves
-# galeras_part.sv out and its instances stay black boxes.
+# The partition's RTL is read for its ports only: its four instances stay
+# black boxes, so the top's netlist does not wait for the partition's views.
 foreach file $liberty(SS) {
     read_liberty -lib -overwrite $file
 }
 
-read_slang -D SYNTHESIS --top $design --ignore-assertions {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --top $design --ignore-assertions \
+    --blackboxed-module galeras_part {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # ------------------------------------------------------------------------------
@@ -80,3 +80,16 @@ tee -o $build_dir/reports/synth_check.txt check
 tee -o $build_dir/reports/synth_stat.txt stat {*}$liberty_args
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+
+# The black-boxed partition keeps its RTL parameters on each instance, which a
+# hardened block does not take: they are dropped from the netlist.
+set file [open $build_dir/synth.v]
+set text [read $file]
+close $file
+set count [regsub -all {galeras_part #\(\n(    \.[A-Za-z_]+\(32'b[01]+\),?\n)+  \)} $text "galeras_part" text]
+if {$count != 4} {
+    error "expected 4 partition instances with parameters, found $count"
+}
+set file [open $build_dir/synth.v w]
+puts -nonewline $file $text
+close $file
