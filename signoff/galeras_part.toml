@@ -59,8 +59,8 @@ reason = "the RTL ties scan_out to 0, and the chains are stitched by location af
 # ------------------------------------------------------------------------------
 [[allow]]
 what   = "unread_input"
-names  = ["seq_pass*"]
-reason = "the sequencer sends each slot's whole pass index to every partition, which needs only its lowest bit (the parity that selects the accumulator half), so the upper bits are left unread"
+names  = ["seq_pass*", "seq_row[5]", "seq_row[11]"]
+reason = "the sequencer sends each slot's whole pass index and 6-bit input row to every partition, which needs only the pass index's lowest bit (the parity that selects the accumulator half) and the row's low 5 bits (the output row, 0 to 31), so the other bits are left unread"
 
 # ------------------------------------------------------------------------------
 # Port budgets

@@ -4,6 +4,7 @@
 
 source flow/common/load.tcl
 source flow/top/views.tcl
+source flow/top/clock.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/5_route.odb {SS TT FF}
 
@@ -33,14 +34,14 @@ foreach corner $corners {
 # ------------------------------------------------------------------------------
 # Final timing
 # ------------------------------------------------------------------------------
-set summary [open $reports/6_final_slack.txt w]
-puts $summary [format "%-6s %-6s %10s %10s %10s" mode corner setup_ps tns_ps hold_ps]
-foreach corner $corners {
-    set setup [sta::worst_slack_corner [sta::find_corner $corner] max]
-    set hold  [sta::worst_slack_corner [sta::find_corner $corner] min]
-    puts $summary [format "%-6s %-6s %10.1f %10s %10.1f" $::SIGNOFF_MODE $corner $setup - $hold]
-}
-close $summary
+# Worst over the loaded corners; the sign-off run gives each corner and mode.
+sta::redirect_file_begin $reports/6_final_slack.txt
+puts "Mode $::SIGNOFF_MODE, corners $corners"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+sta::redirect_file_end
 puts [exec cat $reports/6_final_slack.txt]
 
 report_worst_slack -max -digits 1
