@@ -26,6 +26,8 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 005  galeras, top's own logic            placement      +46.9     0         +36.2      n/a       n/a  3,549
 006  galeras mutants                     RTL            n/a       n/a       n/a        n/a       n/a  n/a
 007  galeras_part, tree with cut leaves  global route   +24.8     0         +9.3       0         n/a  n/a
+008  galeras_part, route and sign-off   sign-off       +56.8     0         +4.0       0         2    4,674
+009  galeras, route and sign-off        sign-off       +42.3     0         -18.1      0         0    4,464
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -45,3 +47,5 @@ The records below give the tool lines, the cause and the fix of each run.
    005-top-placement
    006-mutants
    007-partition-clock-tree
+   008-partition-route-signoff
+   009-top-route-signoff

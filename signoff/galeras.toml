@@ -99,6 +99,22 @@ from   = ["u_config_cdc.taken"]
 reason = "start-taken flag, set with the acknowledge and held while it is high, read by the fabric side only when the synchronized acknowledge is seen"
 
 # ------------------------------------------------------------------------------
+# AHB-Lite signals that the slave does not decode
+# ------------------------------------------------------------------------------
+# The interface specification (section on the AHB-Lite slave) gives every
+# register as a 32-bit word: the byte lanes of the address, the size, burst,
+# protection and lock are not decoded, and every transfer is answered OKAY.
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "hsize*", "hburst*", "hprot*", "hmastlock"]
+reason = "the slave has 32-bit registers only and decodes neither the byte address, size, burst, protection nor lock, as the interface specification states"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hresp"]
+reason = "every access completes with OKAY: an unmapped address reads zero and ignores a write, so the slave never signals ERROR"
+
+# ------------------------------------------------------------------------------
 # Port budgets that the locked limits leave open
 # ------------------------------------------------------------------------------
 # Scan ports in both modes: chains 0 to 56 on clk, chain 57 on hclk

@@ -7,7 +7,7 @@ from pathlib import Path
 
 EXPECTED = [
     "function_part", "function_top",
-    "flow_part", "early_part", "views_part", "synth_top", "early_top",
+    "flow_part", "early_part", "synth_top", "early_top",
     "memgen", "model",
 ]
 

@@ -12,7 +12,25 @@ platform = "/".join(lefs.split()[0].split("/")[:-2])  # noqa: F821
 technology = pya.Technology()
 technology.load(platform + "/KLayout/asap7.lyt")
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()  # noqa: F821
+# klayout places a macro with a FOREIGN statement by that cell's origin alone,
+# so a mirrored partition (FS) landed one block height below the die. The
+# block LEFs are read from run-time copies without FOREIGN, and each macro
+# is then placed by its LEF outline.
+import os
+import tempfile
+
+lef_copies = []
+run_dir = tempfile.mkdtemp(prefix="stream_")
+for path in lefs.split():  # noqa: F821
+    with open(path) as source:
+        text = source.read()
+    if "CLASS BLOCK" in text and "FOREIGN" in text:
+        text = re.sub(r"^\s*FOREIGN [^;]*;\n", "", text, flags=re.M)
+        path = os.path.join(run_dir, os.path.basename(path))
+        with open(path, "w") as copy:
+            copy.write(text)
+    lef_copies.append(path)
+options.lefdef_config.lef_files = lef_copies
 options.lefdef_config.read_lef_with_def = False
 
 # ------------------------------------------------------------------------------

@@ -11,46 +11,45 @@ store ports and a 32-bit AHB-Lite slave.
 
 ![Top level at placement](runs/galeras_place.png)
 
-The design is **not signed off**. Both levels are placed at full size at the
-required clock; clock trees, routing, GDS and the sign-off runs are open.
+The design is **not signed off**. Both levels are routed, streamed to GDS and
+run through the whole `signoff run`: the partition is OPEN (25 checks pass,
+two items pending), the top FAILs with every miss listed in
+`signoff/pending`. RTL is frozen at commit 5ec69cf with the partition outline
+fixed at 151.2 x 101.52 um (see the specification, section RTL freeze).
 
 ## Targets and results
 
-The table below holds each target of the statement of work against what has
-been measured so far. Figures come from commit f9d8260 (flows and RTL) and the
-run named beside each; slack before the clock tree uses an ideal clock and
-estimated wires and rests on typical-only SRAM views, so it is an estimate.
+Figures come from commit 9db9b40 (flow) on the RTL of commit 5ec69cf, runs
+008 (partition) and 009 (top), after extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, slack >= 0 | partition +70.1 ps, top +46.9 ps at placement | runs 003, 005 |
-| Core clock, hold at FF | slack >= 0 | not measured (no clock tree yet) | |
-| Fabric clock `hclk` | 2.5 ns, asynchronous | constrained; top placed with it | run 005 |
-| 31x31 four-channel tile, start to done | at most 34,500 cycles | 34,076 | bench `+test=workload` |
-| Partition cells | about 26,000 (limit 52,000) | 30,384 synthesized at width 8 | runs 001, 003 |
-| Top's own cells | about 16,000 (limit 32,000) | 26,215 synthesized | runs 004, 005 |
-| Partition outline | 1.5:1 at 48% starting utilization | 151.2 x 101.52 um, 1.500, 46.9% planned | run 003 |
-| Channels between partitions | at most 12 um | 10.8 um | run 005 |
-| SRAM orientation | never turned 90 degrees | R0 and MY only | run 005 |
-| SLVT share | at most 35% of cells | 0% (LVT only so far) | runs 003, 005 |
-| Static IR drop | 3% per rail, 1.5% a level | not measured | |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 006 |
-| Line and branch coverage | 90% from RTL freeze | top 99.1% lines, 98.2% branches; partition 100%, 100% | `signoff --only coverage` |
-| Sign-off at both levels | SIGNOFF PASS | not run (placement only) | |
+| Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | partition +56.8 ps, top +42.3 ps | 008, 009 |
+| Hold, every corner | slack >= 0 | partition +4.0 ps (FF); top -18.1 ps (SS), load-port inputs | 008, 009 |
+| 31x31 four-channel tile | at most 34,500 cycles | 34,076 | bench `+test=workload` |
+| Partition outline | 1.5:1 at 48% | 151.2 x 101.52 um, 46.9% planned | 008 |
+| Cells, all levels | about 120,000 | 137,435 | 009 |
+| Routing | no violations | partition 2 (M4 spacing at the banks), top 0 | 008, 009 |
+| Static IR drop | 1.5% a level, 3% added | partition 0.68%, top 1.30%, 1.98% added | 008, 009 |
+| Power, tile workload | reported | partition 40.9 mW, top 218.7 mW | 008, 009 |
+| Mutants | 85%, 70% in control | partition 93.3%, 85.0% | 008 |
+| Coverage | 90% lines and branches | partition 100%, top 99.1% / 98.2% | 008 |
+| Sign-off | SIGNOFF PASS | partition OPEN, top FAIL | 008, 009 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (`doc/`), the reference
-model and its generated cases, the RTL of both levels, the twelve-run
-testbench (all runs pass), mutants at the top, the memory generator, the
-constraints of both modes, and both levels through detailed placement with
-their floorplan, power grid and scan chains.
+Closed: specification, interface and review table, model, RTL (frozen),
+bench, mutants and coverage in CI, both levels routed with GDS, hand-off
+views from the routed partition, `make signoff`, the scan-shift and
+four-state checks (pass at both levels).
 
-Open: clock trees, timing repair at FF, routing, GDS and the hand-off views
-of the routed partition, the whole sign-off runs, the project's own scan-shift,
-four-state, flat-timing and target scripts, coverage, RTL freeze and the
-functional ECO. `signoff/pending` lists each miss with its figure once the
-whole runs exist.
+Open (each in `signoff/pending` with its figure and cause): partition
+scan-enable slew and two M4 spacing markers; top hold on the load-port
+inputs (no hold ECO on the routed database yet); the top's rtl and gatesim
+failures, whose cause is not found; the top's drc and lvs, run on a GDS with
+the mirrored partitions misplaced (the stream is fixed, the run not
+repeated); flat timing fails on the same hold paths; the clock skew target
+of `tools/check_targets.py` counts clock-gate pins and overstates skew.
 
 ## Use
 
@@ -65,6 +64,7 @@ KLayout and Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 | `make place` | Partition from RTL to detailed placement (`build/galeras_part/3_place.odb`) |
 | `make views` | Partition abstract LEF and Liberty for SS, TT and FF |
 | `make LEVEL=galeras place` | Top from RTL to detailed placement, reading the partition views |
+| `make signoff` | Both levels to GDS, both sign-off runs, then the project's checks (`make checks`) |
 | `signoff run signoff/galeras_part.toml` | Sign-off of the partition (then `signoff/galeras.toml` for the top) |
 
 Every stage saves a database under `build/LEVEL/` and reruns only when the
