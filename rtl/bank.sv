@@ -238,8 +238,18 @@ module bank
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // The checks start once the reset has been seen at a clock edge. Before
+  // that the power-up state is arbitrary, and so is rst_n, which a register
+  // drives. The flag is read by the assertions alone.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert ((add_select & (add_select - 4'd1)) == 4'd0)
         else $error("bank: more than one forward select");
       assert (!(update_valid & (clear_valid | drain_valid)) & !(clear_valid & drain_valid))

@@ -70,8 +70,18 @@ module crossbar
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // The checks start once the reset has been seen at a clock edge. Before
+  // that the power-up state is arbitrary, and so is rst_n, which a register
+  // drives. The flag is read by the assertions alone.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       for (int target = 0; target < BANKS; target++) begin
         assert ((hits[target] & (hits[target] - 1'b1)) == '0)
           else $error("crossbar: two lanes hit bank %0d in one cycle", target);

@@ -203,8 +203,18 @@ module lane
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // The checks start once the reset has been seen at a clock edge. Before
+  // that the power-up state is arbitrary, and so is rst_n, which a register
+  // drives. The flag is read by the assertions alone.
+  logic checks_armed = 1'b0;
+
   always @(posedge datapath_clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge datapath_clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(&item_take))
         else $error("lane: items of both slots in one cycle");
     end

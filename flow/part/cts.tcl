@@ -216,11 +216,15 @@ report_worst_slack -min -digits 1
 set setup_margin 10
 set hold_margin  12
 
+# repair_design leaves nets under case analysis alone; scan_en fans out to
+# every scan flop, so its slew is repaired with the test controls free.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 set cells_before [llength [$block getInsts]]
-set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent 40

@@ -66,7 +66,11 @@ set setup_margin 5
 set hold_margin  10
 set test_controls [get_ports {scan_en test_mode}]
 
+# Electrical limits with the test controls free (scan_en is held constant by
+# case analysis otherwise and its tree would be left alone).
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt

@@ -49,14 +49,18 @@ columns = {
     "west": (banks[:2], core.xMin(), "MY"),
     "east": (banks[2:], core.xMax() - width, "R0"),
 }
+# The banks of a column stand a gap apart: read data bit 0 sits at the bank's
+# bottom edge, and without a gap its M4 wire runs within the spacing of the
+# bank below (2 M4 spacing violations in the partition route of run 008).
+bank_gap = 21 * m4_pitch
 for side, (pair, x, orient) in columns.items():
     top = (core.yMax() - height) // m4_pitch * m4_pitch
     for level, bank in enumerate(pair):
         bank.setOrient(orient)
-        bank.setLocation(x, top - level * height)
+        bank.setLocation(x, top - level * (height + bank_gap))
         bank.setPlacementStatus("FIRM")
         print("%-24s %-4s %-3s at (%.3f, %.3f) um" % (bank.getName(), side, orient,
-                                                     x / dbu, (top - level * height) / dbu))
+                                                     x / dbu, (top - level * (height + bank_gap)) / dbu))
 
 # ------------------------------------------------------------------------------
 # Keep-outs
