@@ -73,16 +73,17 @@ foreach inst [$block getInsts] {
 # Tree
 # ------------------------------------------------------------------------------
 # BUFx12 on every level with the wire estimated on M5, where the tree is
-# routed. Leaves of up to 40 sinks take one H-tree level off the 4,180-sink
+# routed. Leaves of up to 30 sinks take one H-tree level off the 4,180-sink
 # datapath tree, and the 30 um diameter cuts the row of port registers along
 # the south edge into short leaves, whose clock pins otherwise saw 126 ps of
-# slew.
+# slew. Leaves of 40 sinks reached 62.4 ps at TT once routed, over the 60 ps
+# clock-pin limit.
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis \
     -root_buf $clock_buffer \
     -buf_list $clock_buffer \
     -sink_clustering_enable \
-    -sink_clustering_size 40 \
+    -sink_clustering_size 30 \
     -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 
@@ -220,7 +221,7 @@ set hold_margin  12
 # every scan flop, so its slew is repaired with the test controls free.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
-repair_design
+repair_design -slew_margin 10
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 

@@ -67,9 +67,11 @@ set hold_margin  10
 set test_controls [get_ports {scan_en test_mode}]
 
 # Electrical limits with the test controls free (scan_en is held constant by
-# case analysis otherwise and its tree would be left alone).
+# case analysis otherwise and its tree would be left alone). The margin covers
+# the step from global-route estimates to extracted wires, which took a
+# repeater's input to 0.3226 ns at FF against the 0.32 ns limit.
 unset_case_analysis $test_controls
-repair_design
+repair_design -slew_margin 10
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 global_route -start_incremental
 detailed_placement
