@@ -440,8 +440,11 @@ die is rounded up to a whole number of 0.432 um across and 2.16 um high, so the
 mirrored copies at the top stay on the M5 tracks and the rows.
 
 The two banks of each side stand in a column against the west and east core
-edges, at the north end, stacked 64.8 um high. The upper bank sits 24 nm below
-the core's top edge, because each bank origin is kept on the 48 nm M4 grid. The bank pins are on the left
+edges, at the north end. The upper bank sits 24 nm below the core's top edge,
+because each bank origin is kept on the 48 nm M4 grid, and the lower bank
+stands 1.008 um (21 M4 pitches) below it. Read data bit 0 lies at the bank's
+bottom edge, and its M4 wire needs that gap to keep its spacing to the bank
+below. The column is 65.808 um high. The bank pins are on the left
 edge of the macro, so the west column is mirrored (MY) and the east column is
 upright (R0), and both face their pins towards the lanes in the centre. R0 and
 MY keep the M4 pins on their tracks, which MX and R180 would not. Each column
@@ -915,4 +918,16 @@ channels whatever later edits do to the partition's area.
 
 A later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit message and in the run record of the run that
-follows it.
+follows it. The changes since freeze are listed in the table below.
+
+=======================  ====================================================
+Change                   Reason
+=======================  ====================================================
+Assertions of ``bank``,  The top's gate-level simulation in the sign-off
+``crossbar`` and         run of record 009 stopped at time 0 on the bank's
+``lane`` armed at the    forward-select assertion. The assertions were
+first clock edge that    qualified by ``rst_n`` alone, which a register
+sees the reset           drives, so from a random or all-ones start they
+                         judged state that no reset had reached. No logic
+                         changes (record 010).
+=======================  ====================================================

@@ -43,6 +43,7 @@ export SCAN_GROUPS             = clk:48-56 hclk:57
 # Clock tree and repair. The hold margin covers the move from the partition's
 # placed views to its routed ones.
 export HOLD_MARGIN_PS          = 15
+export ECO_HOLD_MARGIN_PS      = 10
 
 # GDS: the kit's SRAMs have no layout and stay black boxes
 export PART_GDS                = build/galeras_part/final.gds
@@ -61,10 +62,11 @@ endif
 synth:     $(T)/synth.v $(T)/1_synth.odb
 floorplan: $(T)/2_floorplan.odb
 place:     $(T)/3_place.odb $(T)/place.png
-.PHONY: cts groute route finish signoff-top
+.PHONY: cts groute route eco finish signoff-top
 cts:       $(T)/4_cts.odb
 groute:    $(T)/5_1_grt.odb
 route:     $(T)/5_route.odb
+eco:       $(T)/5_3_eco.odb
 finish:    $(T)/final.odb $(T)/final.gds
 
 # ------------------------------------------------------------------------------
@@ -149,7 +151,7 @@ $(T)/4_cts.odb: $(T)/4_cts.digest
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-$(T)/5_1_grt.digest: $(T)/4_cts.odb flow/top/global_route.tcl $(TOP_TIMING_INPUTS) FORCE
+$(T)/5_1_grt.digest: $(T)/4_cts.odb flow/top/global_route.tcl flow/top/routing_view.tcl $(TOP_TIMING_INPUTS) FORCE
 	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(T)/5_1_grt.odb: $(T)/5_1_grt.digest
 	$(call run,$(T)/logs/5_1_grt.log,$(OPENROAD) flow/top/global_route.tcl)
@@ -161,10 +163,18 @@ $(T)/5_route.odb: $(T)/5_route.digest
 	$(call run,$(T)/logs/5_2_route.log,$(OPENROAD) flow/top/route.tcl)
 	@grep -E "Total wire length|Number of violations" $(T)/logs/5_2_route.log | tail -n 2
 
+# Hold ECO on the routed database
+$(T)/5_3_eco.digest: $(T)/5_route.odb flow/top/eco.tcl flow/top/routing_view.tcl $(TOP_TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE) $(ECO_HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+$(T)/5_3_eco.odb: $(T)/5_3_eco.digest
+	$(call run,$(T)/logs/5_3_eco.log,$(OPENROAD) flow/top/eco.tcl)
+	@cat $(T)/reports/5_3_eco_before.txt | grep -E "^(Before|worst|tns)"
+	@cat $(T)/reports/5_3_eco_after.txt | grep -E "^(After|worst|tns)"
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
-$(T)/final.digest: $(T)/5_route.odb flow/top/finish.tcl flow/top/clock.tcl $(TOP_TIMING_INPUTS) FORCE
+$(T)/final.digest: $(T)/5_3_eco.odb flow/top/finish.tcl flow/top/clock.tcl $(TOP_TIMING_INPUTS) FORCE
 	$(call digest,$(SIGNOFF_MODE))
 $(T)/final.odb $(T)/final.def $(T)/final.v &: $(T)/final.digest
 	$(call run,$(T)/logs/6_finish.log,$(OPENROAD) flow/top/finish.tcl)

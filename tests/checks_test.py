@@ -240,25 +240,21 @@ rise -> rise
 ---------------
 {low:7.1f} {high:7.1f} latency
         {skew:7.1f} skew
-
-Clock {clock}
-    {high:7.1f} source latency b/CLK ^
-    {low:7.1f} target latency a/CLK ^
-    0.0 CRPR
---------------
-    {skew:7.1f} setup skew
 """
 
 
 def clock_file(path, skew, insertion, clocks=("clk",)):
-    # OpenSTA's report_clock_latency and report_clock_skew, as the flow writes
-    # them for each corner. The fast corner has the same skew and a shorter tree.
+    # The register-pin figures as the flow writes them (the clock named where
+    # the level has two), then an OpenSTA latency report whose figures, which
+    # count clock-gate pins, are far off and must not be read.
     with open(path, "w") as out:
-        for corner, scale in (("SS", 1.0), ("FF", 0.6)):
-            out.write("Corner %s\n\n" % corner)
-            for clock in clocks:
-                out.write(CLOCK_REPORT.format(clock=clock, low=scale * insertion - skew, high=scale * insertion,
-                                              skew=skew))
+        for clock in clocks:
+            name = " %s" % clock if len(clocks) > 1 else ""
+            out.write("clock_skew_ps%s %.1f\n" % (name, skew))
+            out.write("clock_insertion_ps%s %.1f\n" % (name, insertion))
+        out.write("\n")
+        for clock in clocks:
+            out.write(CLOCK_REPORT.format(clock=clock, low=10.0, high=insertion + 400.0, skew=skew + 300.0))
     return path
 
 
@@ -399,6 +395,11 @@ for inst in cells[:int(0.4 * len(cells))]:
     targets("clock missing from report", {"--top-clock-report": clock_file(os.path.join(folder, "one.txt"),
                                                                             20.0, 250.0)},
             False, r"^FAIL  clock skew and insertion, galeras, hclk +not measured")
+    unparsed = os.path.join(folder, "unparsed.txt")
+    with open(unparsed, "w") as out:
+        out.write("clock_skew_ps 12.0\nclock_insertion_ps clk 250.0 ps\n")
+    targets("clock line unparsed", {"--part-clock-report": unparsed}, False,
+            r"^FAIL  clock skew and insertion, galeras_part .*not measured")
     targets("clock report missing", {"--top-clock-report": os.path.join(folder, "no_such.txt")}, False,
             r"^FAIL  clock skew and insertion, galeras .*not measured")
     targets("IR drop of both levels", {"--top-signoff": signoff_file(os.path.join(folder, "top_high.json"),

@@ -260,27 +260,26 @@ def check_pins(part, top):
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-def read_clock_report(path):
-    # report_clock_latency and report_clock_skew of OpenSTA, in ps. With a
-    # section for each corner, the widest latency and largest skew count.
+def read_clock_report(path, default_clock):
+    # The register-pin figures that the flow writes ahead of OpenSTA's own
+    # reports: "clock_skew_ps [CLOCK] VALUE" and "clock_insertion_ps [CLOCK]
+    # VALUE", the clock left out where the level has one. OpenSTA's latency
+    # and skew reports that follow count clock-gate, SRAM and partition pins
+    # too, so they are not read.
     clocks = {}
-    clock = None
-    edge = None
     with open(path) as text:
         for line in text:
             words = line.split()
-            if len(words) == 2 and words[0] == "Clock":
-                clock = clocks.setdefault(words[1], {})
-                edge = None
-            elif clock is None:
+            if not words or words[0] not in ("clock_skew_ps", "clock_insertion_ps"):
                 continue
-            elif len(words) == 3 and words[1] == "->":
-                edge = words[0]
-            elif len(words) == 3 and words[2] == "latency" and edge == "rise":
-                low, high = clock.get("latency", (float(words[0]), float(words[1])))
-                clock["latency"] = (min(low, float(words[0])), max(high, float(words[1])))
-            elif len(words) == 3 and words[1] in ("setup", "hold") and words[2] == "skew":
-                clock["skew"] = max(clock.get("skew", 0.0), abs(float(words[0])))
+            if len(words) == 2:
+                clock, value = default_clock, words[1]
+            elif len(words) == 3:
+                clock, value = words[1], words[2]
+            else:
+                raise ValueError("unparsed line: %s" % line.strip())
+            key = "skew" if words[0] == "clock_skew_ps" else "insertion"
+            clocks.setdefault(clock, {})[key] = float(value)
     return clocks
 
 
@@ -291,19 +290,19 @@ def check_clocks(levels):
             not_measured(target, "no clock tree report %s" % path)
             continue
         try:
-            clocks = read_clock_report(path)
+            clocks = read_clock_report(path, CLOCKS[level][0])
         except ValueError as error:
             not_measured(target, "unreadable %s (%s)" % (path, error))
             continue
         for name in CLOCKS[level]:
             figures = clocks.get(name, {})
-            if "latency" not in figures or "skew" not in figures:
-                not_measured("%s, %s" % (target, name), "%s lacks the latency or skew of %s" % (path, name))
+            if "insertion" not in figures or "skew" not in figures:
+                not_measured("%s, %s" % (target, name), "%s lacks the insertion or skew of %s" % (path, name))
                 continue
-            low, high = figures["latency"]
-            report(figures["skew"] <= SKEW_MAX_PS and high <= INSERTION_MAX_PS, "%s, %s" % (target, name),
-                   "skew %.1f ps (at most %.1f), insertion %.1f to %.1f ps (at most %g)" % (
-                       figures["skew"], SKEW_MAX_PS, low, high, INSERTION_MAX_PS))
+            report(figures["skew"] <= SKEW_MAX_PS and figures["insertion"] <= INSERTION_MAX_PS,
+                   "%s, %s" % (target, name),
+                   "register skew %.1f ps (at most %.1f), insertion %.1f ps (at most %g)" % (
+                       figures["skew"], SKEW_MAX_PS, figures["insertion"], INSERTION_MAX_PS))
 
 
 # ------------------------------------------------------------------------------

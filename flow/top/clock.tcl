@@ -258,25 +258,22 @@ proc balance_partitions {port_net tolerance limit} {
 # largest latency. OpenSTA's own latency and skew reports follow, and those
 # count the SRAM and partition clock pins too.
 proc write_clock_report {path} {
-    set low  ""
-    set high ""
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match {galeras_part} $master] || [string match {fakeram*} $master] || [string match {ICG*} $master]} {
-            continue
+    set report [open $path w]
+    foreach clock {clk hclk} {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[string match {galeras_part} $master] || [string match {fakeram*} $master] || [string match {ICG*} $master]} {
+                continue
+            }
+            lappend arrivals [get_property $pin arrival_max_rise]
         }
-        set arrival [get_property $pin arrival_max_rise]
-        if {$low eq "" || $arrival < $low} {
-            set low $arrival
-        }
-        if {$high eq "" || $arrival > $high} {
-            set high $arrival
-        }
+        set arrivals [lsort -real $arrivals]
+        puts $report [format "clock_skew_ps %s %.1f" $clock [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+        puts $report [format "clock_insertion_ps %s %.1f" $clock [lindex $arrivals end]]
+        puts $report [format "clock_sinks %s %d" $clock [llength $arrivals]]
     }
     set offsets [report_partition_balance]
-    set report [open $path w]
-    puts $report [format "clock_skew_ps %.1f" [expr {$high - $low}]]
-    puts $report [format "clock_insertion_ps %.1f" $high]
     dict for {inst offset} $offsets {
         puts $report [format "partition_offset_ps %s %.1f" $inst $offset]
     }
