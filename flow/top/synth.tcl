@@ -23,6 +23,15 @@ read_slang -D SYNTHESIS --top $design --ignore-assertions \
     --blackboxed-module galeras_part {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Register arrays become flops word by word before synthesis can widen them,
+# so each flop keeps its RTL name (array, word and bit) and the formal
+# comparison with the RTL pairs it by name. A widened array named word 1 of
+# current_pass as bits 6 to 11 of word 0, and 1,201 registers went unproved.
+procs
+memory_collect
+memory_map
+opt_clean
+
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
