@@ -218,8 +218,11 @@ set setup_margin 10
 set hold_margin  12
 
 # repair_design leaves nets under case analysis alone; scan_en fans out to
-# every scan flop, so its slew is repaired with the test controls free.
+# every scan flop, so its slew is repaired with the test controls free. The
+# fanout cap splits wide select nets, such as the row shifter's staging select
+# (56 loads, 0.35 ns at its far pins once routed, against 0.32 ns).
 set test_controls [get_ports {scan_en test_mode}]
+set_max_fanout 24 [current_design]
 unset_case_analysis $test_controls
 repair_design -slew_margin 10
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls

@@ -70,6 +70,7 @@ set test_controls [get_ports {scan_en test_mode}]
 # case analysis otherwise and its tree would be left alone). The margin covers
 # the step from global-route estimates to extracted wires, which took a
 # repeater's input to 0.3226 ns at FF against the 0.32 ns limit.
+set_max_fanout 24 [current_design]
 unset_case_analysis $test_controls
 repair_design -slew_margin 10
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
