@@ -106,8 +106,8 @@ reason = "start-taken flag, set with the acknowledge and held while it is high, 
 # protection and lock are not decoded, and every transfer is answered OKAY.
 [[allow]]
 what   = "unread_input"
-names  = ["haddr[0]", "haddr[1]", "hsize*", "hburst*", "hprot*", "hmastlock"]
-reason = "the slave has 32-bit registers only and decodes neither the byte address, size, burst, protection nor lock, as the interface specification states"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]", "hsize*", "hburst*", "hprot*", "hmastlock"]
+reason = "the slave has 32-bit registers only and decodes neither the byte address, size, burst, protection nor lock, as the interface specification states; htrans[1] alone tells a transfer (NONSEQ or SEQ) from IDLE and BUSY"
 
 [[allow]]
 what   = "constant_output"

@@ -73,7 +73,29 @@ set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "ECO: $added hold buffers"
 
+# The clock tree and its sinks stay where they are while the new buffers are
+# legalized.
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+            [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" &&
+        ([[$inst getMaster] isSequential] || [drives_clock $inst])} {
+        $inst setPlacementStatus FIRM
+        lappend fixed_cells $inst
+    }
+}
 detailed_placement -max_displacement {20 4}
+foreach inst $fixed_cells {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 use_partition_view
