@@ -929,5 +929,5 @@ Assertions of ``bank``,  The top's gate-level simulation in the sign-off
 first clock edge that    qualified by ``rst_n`` alone, which a register
 sees the reset           drives, so from a random or all-ones start they
                          judged state that no reset had reached. No logic
-                         changes (record 010).
+                         changes (record 011).
 =======================  ====================================================

@@ -28,6 +28,8 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 007  galeras_part, tree with cut leaves  global route   +24.8     0         +9.3       0         n/a  n/a
 008  galeras_part, route and sign-off   sign-off       +56.8     0         +4.0       0         2    4,674
 009  galeras, route and sign-off        sign-off       +42.3     0         -18.1      0         0    4,464
+010  galeras_part, fixes, sign-off       sign-off       +43.5     0         +5.2       0         0    4,740
+011  galeras, rtl, gatesim, hold ECO     sign-off       +16.8     0         -6.1       0         0    4,488
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -49,3 +51,5 @@ The records below give the tool lines, the cause and the fix of each run.
    007-partition-clock-tree
    008-partition-route-signoff
    009-top-route-signoff
+   010-partition-second-pass
+   011-top-second-pass

@@ -9,47 +9,57 @@ four times in the top (`galeras`), which holds the eight tile-buffer and
 kernel-store SRAMs, the tile sequencer, requantization, the 128-bit load and
 store ports and a 32-bit AHB-Lite slave.
 
-![Top level at placement](runs/galeras_place.png)
+![Top level after routing](runs/galeras_route.png)
 
-The design is **not signed off**. Both levels are routed, streamed to GDS and
-run through the whole `signoff run`: the partition is OPEN (25 checks pass,
-two items pending), the top FAILs with every miss listed in
-`signoff/pending`. RTL is frozen at commit 5ec69cf with the partition outline
-fixed at 151.2 x 101.52 um (see the specification, section RTL freeze).
+The design is **not signed off**. The partition is signed off
+(`SIGNOFF PASS galeras_part`, 26 checks, run 010). The top is `SIGNOFF
+OPEN`: 26 checks pass, and two misses stand in `signoff/pending` (one hold
+path of 6.1 ps and one clock pin at 73.6 ps of slew, run 011). RTL was frozen
+at commit 5ec69cf with the partition outline fixed at 151.2 x 101.52 um;
+one later change armed three assertions and left the logic as it was (see
+the specification, section RTL freeze).
 
 ## Targets and results
 
-Figures come from commit 9db9b40 (flow) on the RTL of commit 5ec69cf, runs
-008 (partition) and 009 (top), after extraction.
+Figures come from the flow of commit bee9791, whose partition scripts are
+those of commit 276afd4: the partition of run 010 (build C) and the top of
+run 011 (build B), after extraction, as the sign-off runs report them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | partition +56.8 ps, top +42.3 ps | 008, 009 |
-| Hold, every corner | slack >= 0 | partition +4.0 ps (FF); top -18.1 ps (SS), load-port inputs | 008, 009 |
+| Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | partition +43.5 ps, top +16.8 ps | 010, 011 |
+| Hold, every corner | slack >= 0 | partition +5.2 ps (FF), top -6.1 ps (SS), one load-port input | 010, 011 |
 | 31x31 four-channel tile | at most 34,500 cycles | 34,076 | bench `+test=workload` |
-| Partition outline | 1.5:1 at 48% | 151.2 x 101.52 um, 46.9% planned | 008 |
-| Cells, all levels | about 120,000 | 137,435 | 009 |
-| Routing | no violations | partition 2 (M4 spacing at the banks), top 0 | 008, 009 |
-| Static IR drop | 1.5% a level, 3% added | partition 0.68%, top 1.30%, 1.98% added | 008, 009 |
-| Power, tile workload | reported | partition 40.9 mW, top 218.7 mW | 008, 009 |
-| Mutants | 85%, 70% in control | partition 93.3%, 85.0% | 008 |
-| Coverage | 90% lines and branches | partition 100%, top 99.1% / 98.2% | 008 |
-| Sign-off | SIGNOFF PASS | partition OPEN, top FAIL | 008, 009 |
+| Partition outline | 1.5:1 at 48% | 151.2 x 101.52 um, 46.9% | 010 |
+| Cells, all levels | about 120,000 | 137,777 | 011 |
+| Routing | no violations | partition 0, top 0 | 010, 011 |
+| Static IR drop | 1.5% a level, 3% added | partition 0.71%, top 1.31%, 2.02% added | 010, 011 |
+| Power, tile workload | reported | partition 41.2 mW, top 220.0 mW | 010, 011 |
+| Mutants | 85%, 70% in control | partition 93.3% / 85.0%, top 100% / 90.0% | 010, 011 |
+| Coverage | 90% lines and branches | partition 100% / 100%, top 99.2% / 98.2% | 010, 011 |
+| Sign-off | SIGNOFF PASS | partition PASS, top OPEN | 010, 011 |
 
 ## What is closed and what is open
 
 Closed: specification, interface and review table, model, RTL (frozen),
-bench, mutants and coverage in CI, both levels routed with GDS, hand-off
-views from the routed partition, `make signoff`, the scan-shift and
-four-state checks (pass at both levels).
+bench, mutants and coverage in CI, both levels routed with GDS and a whole
+sign-off run each, hand-off views from the routed partition, the partition's
+sign-off (PASS), the top's rtl, gatesim, drc, lvs, structure and levels
+checks, the hold ECO stage on the routed top (`flow/top/eco.tcl`), `make
+signoff`, the scan-shift and four-state checks (pass at both levels), and the
+targets' clock figures read from register pins only.
 
-Open (each in `signoff/pending` with its figure and cause): partition
-scan-enable slew and two M4 spacing markers; top hold on the load-port
-inputs (no hold ECO on the routed database yet); the top's rtl and gatesim
-failures, whose cause is not found; the top's drc and lvs, run on a GDS with
-the mirrored partitions misplaced (the stream is fixed, the run not
-repeated); flat timing fails on the same hold paths; the clock skew target
-of `tools/check_targets.py` counts clock-gate pins and overstates skew.
+Open:
+
+- Top hold: `ld_data[10]` to `u_load_port.write_data[10]` misses by 6.1 ps
+  after the ECO's full re-route (pending row). An incremental ECO that
+  routes only the touched nets was tried and did not finish in run 011.
+- Top clock slew: one pixel-feed register at 73.6 ps at TT (pending row).
+- Flat timing (`make checks`) fails hold by 20.0 ps (func SS) and 8.7 ps
+  (FF) on paths not yet read.
+- Project targets: clock insertion of the partition is 311.6 ps and of the
+  top 507.1 ps against 300 ps, and the top's register skew is 101.4 ps
+  against 47.2 ps (`tools/check_targets.py`).
 
 ## Use
 
@@ -64,6 +74,7 @@ KLayout and Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 | `make place` | Partition from RTL to detailed placement (`build/galeras_part/3_place.odb`) |
 | `make views` | Partition abstract LEF and Liberty for SS, TT and FF |
 | `make LEVEL=galeras place` | Top from RTL to detailed placement, reading the partition views |
+| `make LEVEL=galeras finish` | Top through clock tree, routing, the hold ECO on the routed database (`flow/top/eco.tcl`) and extraction |
 | `make signoff` | Both levels to GDS, both sign-off runs, then the project's checks (`make checks`) |
 | `signoff run signoff/galeras_part.toml` | Sign-off of the partition (then `signoff/galeras.toml` for the top) |
 
@@ -79,7 +90,7 @@ content of its inputs changes. `THREADS` (default 4) pins the thread count.
 | `model/` | Reference model and the case generator |
 | `models/`, `views/`, `tools/memgen.py` | Memory models and the two-port bank's LEF and Liberty, all generated |
 | `constraints/` | SDC of both levels, both modes |
-| `flow/` | Synthesis, floorplan, power grid, scan, placement scripts |
+| `flow/` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO and stream scripts |
 | `signoff/` | Sign-off configurations and the specification's locked limits |
 | `doc/` | Specification, interface specification, design review |
 | `runs/` | Run table and records, layout pictures |
