@@ -139,9 +139,9 @@ An incremental form of the ECO was tried on build B's database, with no
 extraction in its own session (it reads the ECO's SPEF instead, on the
 hypothesis that extraction drops the router's patches and so caused the
 690,970 violations of the partition trial). It added 18 buffers and routed
-56 nets on the existing wires, and the router's first iteration stood at
-about 211 violations. It did not finish inside this pass, so the stage is
-not part of the flow and its result is not used here.
+56 nets on the existing wires. The router's first two iterations left 474
+and 225 violations, and the trial was stopped there to free the machine, so
+the stage is not part of the flow and its result is not used here.
 
 Project checks on build B (``make checks`` items, run one by one): scan
 shift passes at both levels, the four-state reset run passes, flat timing
