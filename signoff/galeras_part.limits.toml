@@ -25,3 +25,8 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0              # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+# Outline, fixed at RTL freeze: a die of 151.20 x 101.52 um
+[[goal]]
+figure = "die_area_um2"
+max    = 15350.0
