@@ -170,7 +170,7 @@ $(P)/place.png: $(P)/3_place.odb flow/part/image.py
 	$(call run,$(P)/logs/3_4_image.log,$(PYTHON_EXE) flow/part/image.py $(P)/3_place.def $@)
 
 # Clock tree and timing repair
-$(P)/4_cts.digest: $(P)/3_place.odb flow/part/cts.tcl $(TIMING_INPUTS) FORCE
+$(P)/4_cts.digest: $(P)/3_place.odb flow/part/cts.tcl flow/common/clock_tree.tcl $(TIMING_INPUTS) FORCE
 	$(call digest,$(SIGNOFF_MODE) $(BANK_MASTER) $(MACRO_PIN_KEEPOUT))
 $(P)/4_cts.odb: $(P)/4_cts.digest
 	$(call run,$(P)/logs/4_cts.log,$(OPENROAD) flow/part/cts.tcl)

@@ -142,7 +142,7 @@ $(T)/place.png: $(T)/3_place.odb flow/top/picture.py
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-$(T)/4_cts.digest: $(T)/3_place.odb flow/top/cts.tcl flow/top/clock.tcl $(TOP_TIMING_INPUTS) FORCE
+$(T)/4_cts.digest: $(T)/3_place.odb flow/top/cts.tcl flow/top/clock.tcl flow/common/clock_tree.tcl $(TOP_TIMING_INPUTS) FORCE
 	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS))
 $(T)/4_cts.odb: $(T)/4_cts.digest
 	$(call run,$(T)/logs/4_cts.log,$(OPENROAD) flow/top/cts.tcl)

@@ -190,6 +190,51 @@ foreach entry $banks {
     puts [format "%-32s hung beside leaf %s (%.1f um away)" [$bank getName] [$best getName] \
         [expr {$best_gap / double($dbu)}]]
 }
+
+# ------------------------------------------------------------------------------
+# Upper levels
+# ------------------------------------------------------------------------------
+# Above the leaves every tree is rebuilt in groups of twelve by location
+# (flow/common/clock_tree.tcl), driven by BUFx24 cells. Each clock gate, an
+# x1 cell, drives its tree through one of them. The clock port drives one
+# more, which feeds the clock gates directly and the free registers through
+# a head buffer of their own, so that each branch can be padded on its own.
+source flow/common/clock_tree.tcl
+set tree_buffer  [tree_master $clock_buffer]
+set driver_cell  [tree_master BUFx24_ASAP7_75t_L]
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach gate $gates {
+    set name [regsub -all {\W} [$gate getName] _]
+    set root [split_net_at_driver [output_net $gate] $driver_cell ${name}_root]
+    rebuild_upper_tree [output_net $root] 12 16 $driver_cell ${name}_tree
+}
+
+set gate_pins [lmap gate $gates {$gate findITerm CLK}]
+foreach pin $gate_pins {
+    $pin disconnect
+}
+set port_net [[$block findBTerm clk] getNet]
+set root [split_net_at_driver $port_net $driver_cell clock_root]
+set free_head [split_net_at_driver [output_net $root] $tree_buffer free_clock_head]
+rebuild_upper_tree [output_net $free_head] 12 16 $driver_cell free_clock_tree
+foreach pin $gate_pins {
+    $pin connect [output_net $root]
+}
+
+# Each branch, named by its gate or as the free registers, is padded at its
+# head until its mean arrival lies within 12 ps of the latest branch.
+set branches [dict create free [$free_head findITerm A]]
+foreach gate $gates {
+    dict set branches [$gate getName] [$gate findITerm CLK]
+}
+balance_branches $branches 12 8 $tree_buffer
+
 global_connect
 detailed_placement
 write_db $build_dir/4_1_tree.odb

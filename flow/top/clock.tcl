@@ -164,6 +164,7 @@ proc build_partition_branch {port_net pins} {
         $pin connect $port_net
         lappend names [pin_name $pin]
     }
+    estimate_parasitics -placement
     set x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
     set y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
     set trunk [insert_buffer -buffer_cell $::clock_buffer -net [get_nets [$port_net getName]] \

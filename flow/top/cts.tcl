@@ -52,13 +52,106 @@ foreach {pin net} $sram_pins {
 }
 
 # ------------------------------------------------------------------------------
+# Tree structure
+# ------------------------------------------------------------------------------
+# The builder's leaves are kept and those wider than 30 um are cut. Above
+# them each clock is rebuilt from its pin (flow/common/clock_tree.tcl): a
+# BUFx24 root at the pin, a trunk of BUFx24 repeaters to the centre of its
+# sinks, then a head for the free registers with a tree by location over
+# groups of twelve leaves and four drivers above, and drivers for groups of
+# four clock gates, which feed each gate through a buffer of its own. Each gate drives a BUFx24 and at most sixteen leaves below it.
+# The branches are then padded at their heads to the latest one, since the
+# builder balances gated branches only coarsely (95 to 101 ps of skew).
+source flow/common/clock_tree.tcl
+set driver_cell [tree_master BUFx24_ASAP7_75t_L]
+set pad_cell    [tree_master $clock_buffer]
+set dbu         [$block getDbUnitsPerMicron]
+set core        [$block getCoreArea]
+
+foreach clock {clk hclk} {
+    set port_net [[$block findBTerm $clock] getNet]
+    set gates {}
+    foreach sink [tree_sink_pins $port_net] {
+        if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
+            lappend gates [$sink getInst]
+        }
+    }
+    cut_wide_leaves $port_net 30
+    foreach gate $gates {
+        cut_wide_leaves [output_net $gate] 30
+        set name [regsub -all {\W} [$gate getName] _]
+        set root [split_net_at_driver [output_net $gate] $driver_cell ${name}_root]
+        rebuild_upper_tree [output_net $root] 12 16 $driver_cell ${name}_tree
+    }
+
+    set feeds {}
+    foreach gate $gates {
+        set pin [$gate findITerm CLK]
+        $pin disconnect
+        set name [regsub -all {\W} [$gate getName] _]
+        set feed [place_new_buffer $pad_cell ${name}_feed {*}[inst_point $gate]]
+        $pin connect [output_net $feed]
+        lappend feeds $feed
+    }
+
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks [tree_sink_pins $port_net]
+    foreach sink $sinks {
+        lassign [inst_point [$sink getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    if {$clock eq "clk"} {
+        set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+        set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+    }
+    set clock_root($clock) [split_net_at_driver $port_net $driver_cell ${clock}_root]
+    set trunk [build_trunk [output_net $clock_root($clock)] $driver_cell ${clock}_trunk $centre_x $centre_y 75]
+    set free_head [split_net_at_driver [output_net $trunk] $driver_cell ${clock}_free_head]
+    rebuild_upper_tree [output_net $free_head] 12 4 $driver_cell ${clock}_free_tree 4
+    build_tree_levels $feeds [output_net $trunk] 4 4 8 $driver_cell ${clock}_gate_tree
+    set clock_spine($clock) [output_net $trunk]
+
+    set branches($clock) [dict create ${clock}_free [$free_head findITerm A]]
+    foreach gate $gates {
+        dict set branches($clock) [$gate getName] [$gate findITerm CLK]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+# The partitions hang from the clock pin by a branch of their own, which is
+# one stage shorter than one from the root and saves about 55 ps. Their
+# registers arrive after the internal insertion delay of the partition's
+# Liberty, so the top's branches are padded up to that arrival, and the
+# partitions' branch then to the top's registers.
+set_propagated_clock [all_clocks]
+build_partition_branch [[$block findBTerm clk] getNet] $partition_pins
+detailed_placement
+estimate_parasitics -placement
+set partition_arrival 0.0
+foreach inst {u_part0 u_part1 u_part2 u_part3} {
+    set partition_arrival [expr {$partition_arrival + [get_property [get_pins $inst/clk] arrival_max_rise] / 4.0}]
+}
+set partition_arrival [expr {$partition_arrival + [partition_insertion SS max]}]
+puts [format "partition registers at %.1f ps (SS, late)" $partition_arrival]
+balance_branches $branches(clk) 12 10 $pad_cell $partition_arrival
+balance_branches $branches(hclk) 12 10 $pad_cell
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Partition balance
 # ------------------------------------------------------------------------------
 # The internal insertion delay comes from the partition's Liberty, so the
 # balance follows whichever views were read.
-set_propagated_clock [all_clocks]
-build_partition_branch [$block findNet clk] $partition_pins
-balance_partitions [$block findNet clk] 15 30
+balance_partitions $clock_spine(clk) 15 30
 write_db $build_dir/4_1_cts.odb
 
 set ::clock_tree_built 1
