@@ -114,7 +114,31 @@ if {$parasitics eq "none"} {
 # Constraints
 # ------------------------------------------------------------------------------
 set ::clock_tree_built [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS) ? 0 : 1}]
+
+# The top's port budgets count from the mean clock arrival of its own
+# registers, and sign-off leaves the partitions and SRAMs out of that mean.
+# Flat, their flops would be counted too and move the reference register (by
+# 14 ps at SS), so they are hidden while the top's constraints are read.
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+    set found [::sta::flat_all_registers {*}$args]
+    if {"-clock_pins" ni $args} {
+        return $found
+    }
+    set kept {}
+    foreach pin $found {
+        set instance [$pin instance]
+        if {[regexp {^u_part[0-3]/} [get_full_name $instance]] \
+                || [string match fakeram* [get_property $instance ref_name]]} {
+            continue
+        }
+        lappend kept $pin
+    }
+    return $kept
+}
 read_sdc [existing constraints/galeras.sdc]
+rename ::sta::all_registers {}
+rename ::sta::flat_all_registers ::sta::all_registers
 
 # The partition's own constraints derate its banks by 10% (typical-only view).
 # The top's constraints never name them, so the derate is set again here.

@@ -32,6 +32,11 @@ read_spef build/signoff/galeras/parasitics/$corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/galeras.sdc
 sta::set_gated_clk_checks_enabled 1
+
+# Trial early derate on the partition views in place of the 5% OCV
+if {[info exists ::env(LEVEL_PART_EARLY)]} {
+    set_timing_derate -early $::env(LEVEL_PART_EARLY) -cell_delay [get_lib_cells */galeras_part]
+}
 sta::set_recovery_removal_checks_enabled 1
 
 # ------------------------------------------------------------------------------
