@@ -227,6 +227,17 @@ def test_flat(stage):
                                                 "--work", folder + "/part"], False,
            r"FLAT FAIL: \d+ instances without a Liberty cell: .*u_part\d \(galeras_part\)")
 
+    # Sequential Liberty without the ICG clock condition
+    plain = os.path.join(folder, "plain_flow")
+    lib_dir = os.path.join(ROOT, plain, "platforms/asap7/lib/NLDM")
+    os.makedirs(lib_dir, exist_ok=True)
+    for flavour in ("LVT", "SLVT", "RVT"):
+        with open(os.path.join(lib_dir, "asap7sc7p5t_SEQ_%s_SS_nldm_220123.lib" % flavour), "w") as out:
+            out.write("library (plain) {\n}\n")
+    expect("flat ICG condition missing", ["env", "FLOW_HOME=" + os.path.join(ROOT, plain)] + tool
+           + ["--top-netlist", top, "--part-netlist", part, "--work", folder + "/icg"], False,
+           r"^FAIL: flat timing could not run: no ICG clock condition")
+
 
 # ------------------------------------------------------------------------------
 # Targets

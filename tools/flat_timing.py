@@ -15,6 +15,11 @@ MODES   = ("func", "shift")
 CORNERS = ("SS", "FF")
 SCRIPT  = "tools/flat_timing.tcl"
 
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
+# as SE is in shift mode, and leaves the gated registers untimed. Sign-off
+# drops this condition, so the flat sessions read copies without it.
+ICG_CONDITION = re.compile(r'(timing_type : combinational_\w+;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n')
+
 
 def signoff_path(level, *parts):
     return os.path.join("build/signoff", level, *parts)
@@ -31,6 +36,24 @@ def write_netlist(database, netlist, timeout):
                                 stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
     if result.returncode != 0 or not os.path.isfile(os.path.join(ROOT, netlist)):
         raise RuntimeError("openroad wrote no netlist from %s (log %s.log)" % (database, netlist))
+
+
+def write_sequential_libraries(work, corners):
+    """Copies of the SEQ Liberty files with the ICG clock arcs unconditional."""
+    lib_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+    target = os.path.join(work, "liberty")
+    os.makedirs(os.path.join(ROOT, target), exist_ok=True)
+    for corner in corners:
+        for flavour in ("LVT", "SLVT", "RVT"):
+            name = "asap7sc7p5t_SEQ_%s_%s_nldm_220123.lib" % (flavour, corner)
+            with open(os.path.join(lib_dir, name)) as source:
+                text = source.read()
+            text, count = ICG_CONDITION.subn(r"\1", text)
+            if count == 0:
+                raise RuntimeError("no ICG clock condition in %s" % name)
+            with open(os.path.join(ROOT, target, name), "w") as copy:
+                copy.write(text)
+    return target
 
 
 def main():
@@ -71,6 +94,11 @@ def main():
     else:
         environment["FLAT_PARASITICS"] = "spef"
         environment["FLAT_IDEAL_CLOCKS"] = "0"
+    try:
+        environment["FLAT_SEQUENTIAL_DIR"] = write_sequential_libraries(work, arguments.corners.split(","))
+    except (RuntimeError, OSError) as error:
+        print("FAIL: flat timing could not run: %s" % error)
+        return 1
     environment["FLAT_TOP_NETLIST"] = top_netlist
     environment["FLAT_PART_NETLIST"] = part_netlist
 

@@ -40,7 +40,8 @@ if {$SIGNOFF_MODE ni {func shift}} {
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
-# Every flavour is read, because repair may bring SLVT cells in. The SRAM views
+# Every flavour is read, because repair may bring SLVT cells in. The sequential
+# files are the copies that flat_timing.py writes. The SRAM views
 # are typical only and serve both corners. They come after the cells, whose
 # first file sets the units.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -48,7 +49,7 @@ foreach flavour {LVT SLVT RVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
         read_liberty [existing $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib.gz]
     }
-    read_liberty [existing $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib]
+    read_liberty [existing [setting FLAT_SEQUENTIAL_DIR]/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib]
 }
 read_liberty [existing views/sram2p_128x64_bm.lib]
 read_liberty [existing $lib_dir/fakeram_256x128.lib]
