@@ -59,14 +59,14 @@ flat session the partitions' flops are ordinary registers, so the mean moved
 and another reference register was chosen. Its earlier arrival starts every
 port's hold window earlier, by the amounts in the table below.
 
-=======  ==================================================  =========  ==================
+=======  ===================================================  =========  ==================
 Corner   Reference register (clk)                            Early      Port hold vs level
 =======  ==================================================  =========  ==================
-SS       sign-off: ``u_pixel_feed.held_strip[1][1]``         390.5 ps
-SS       flat: ``g_requant[2].u_requant.product_carry[23]``  376.6 ps   13.9 ps worse
-FF       sign-off: ``u_store_port.assembly[3][51]``          233.2 ps
-FF       flat: ``u_part1/.../even_weights[28]``              230.0 ps   3.2 ps worse
-=======  ==================================================  =========  ==================
+SS       sign-off: ``u_pixel_feed.held_strip[1][1]``          390.5 ps
+SS       flat: ``g_requant[2].u_requant.product_carry[23]``   376.6 ps   13.9 ps worse
+FF       sign-off: ``u_store_port.assembly[3][51]``           233.2 ps
+FF       flat: ``u_part1/g_lane[0].u_lane/even_weights[28]``  230.0 ps   3.2 ps worse
+=======  ===================================================  =========  ==================
 
 Every other class of path agrees with the levels, apart from the partitions'
 outputs (section 3). The spread of flat minus level slack for each class, at
@@ -96,14 +96,15 @@ partition's pin at the same time in both (88.1 and 88.2 ps at FF, 146.7 and
 with the flat layout. The difference lies in the view's clock-to-output arc.
 
 ==========================================  =========  =========
-``u_part0/drn_rdata[37]``, clk pin to pin   FF         SS
+Partition clk pin to output pin             FF         SS
 ==========================================  =========  =========
 Flat, early                                 200.9 ps   348.4 ps
 View at the top, early (arc x 0.95)         208.5 ps   362.3 ps
 Difference                                  7.6 ps     13.9 ps
 ==========================================  =========  =========
 
-The SS row is the ``u_part1/drn_rdata[42]`` path. write_timing_model gives
+The FF column is ``u_part0/drn_rdata[37]`` and the SS column
+``u_part1/drn_rdata[42]``, the worst paths of the class. write_timing_model gives
 each output one arc, which lies at or above the late path. Timed alone at FF
 without derates, the port flop reaches ``drn_rdata[37]`` after 211.9 ps
 early and 218.8 ps late (5 fF), and the view's arc gives 222.7 ps at that
