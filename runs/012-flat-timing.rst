@@ -60,8 +60,8 @@ and another reference register was chosen. Its earlier arrival starts every
 port's hold window earlier, by the amounts in the table below.
 
 =======  ===================================================  =========  ==================
-Corner   Reference register (clk)                            Early      Port hold vs level
-=======  ==================================================  =========  ==================
+Corner   Reference register (clk)                             Early      Port hold vs level
+=======  ===================================================  =========  ==================
 SS       sign-off: ``u_pixel_feed.held_strip[1][1]``          390.5 ps
 SS       flat: ``g_requant[2].u_requant.product_carry[23]``   376.6 ps   13.9 ps worse
 FF       sign-off: ``u_store_port.assembly[3][51]``           233.2 ps
