@@ -7,6 +7,7 @@
 # clocks and no parasitics.
 CHECK_STAGE      ?= final
 CHECK_TEST_STAGE ?= 3_place
+CHECK_TEST_ONLY  ?= scan,x,flat,targets
 CHECK_LOGS        = build/checks/logs
 
 .PHONY: checks check-scan check-x check-flat check-targets check-tests
@@ -51,7 +52,7 @@ check-targets:
 
 check-tests:
 	@mkdir -p $(CHECK_LOGS)
-	@set -o pipefail; python3 tests/checks_test.py --stage $(CHECK_TEST_STAGE) | tee $(CHECK_LOGS)/checks_test.log
+	@set -o pipefail; python3 tests/checks_test.py --stage $(CHECK_TEST_STAGE) --only $(CHECK_TEST_ONLY) | tee $(CHECK_LOGS)/checks_test.log
 
 # Every check runs even when an earlier one fails, and the verdict needs a
 # passing last line in each log.

@@ -189,6 +189,11 @@ def test_x():
            r"^XSIM ERROR .* is X$")
     expect("x tile data", tool + ["--work", folder + "/data", "--plusarg", "x_input=ld_data"], False,
            r"^XSIM ERROR .* partly X with")
+    expect("x pixel flipped", tool + ["--work", folder + "/flip", "--plusarg", "flip_pixel"], False,
+           r"^XSIM ERROR .*: beat 0 is [0-9a-f]{32}, expected ")
+    expect("x lanes of kernel rows K and up", tool + ["--work", folder + "/rounded", "--define",
+                                                      "XSIM_KERNEL_ROUNDED"], False,
+           r"^XSIM ERROR .* drn_rdata x+ is partly X with drn_rvalid")
     expect("x missing file list", tool + ["--work", folder + "/missing", "--design", "designs/no_such.json"],
            False, r"could not run")
 

@@ -185,6 +185,9 @@ module reset_x_tb;
   bit  fabric_checked     = 1'b0;
   int  beats              = 0;
   bit  last_seen          = 1'b0;
+  int  tile_record        = -1;
+  int  tile_beat          = 0;
+  int  mismatches         = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -226,7 +229,13 @@ module reset_x_tb;
       if (st_valid === 1'b1 && $isunknown(st_data))
         error($sformatf("st_data %032h is partly X with st_valid", st_data));
       if (st_valid === 1'b1 && st_ready === 1'b1) begin
+        if (tile_record >= 0 && st_data !== result_mem[tile_record + 4 + tile_beat]) begin
+          mismatches++;
+          error($sformatf("beat %0d is %032h, expected %032h", tile_beat, st_data,
+                          result_mem[tile_record + 4 + tile_beat]));
+        end
         beats++;
+        tile_beat++;
         last_seen = st_last === 1'b1;
       end
     end
@@ -248,7 +257,8 @@ module reset_x_tb;
   // Load port
   // ---------------------------------------------------------------------------
 
-  bit x_data = 1'b0;
+  bit x_data   = 1'b0;
+  bit flip_data = 1'b0;
 
   task automatic load_burst(input int select, input bit from_kernels, input int offset, input int count);
     for (int n = 0; n < count; n++) begin
@@ -259,6 +269,8 @@ module reset_x_tb;
       ld_data  = from_kernels ? kernel_mem[offset + n] : image_mem[offset + n];
       if (x_data)
         ld_data = 'x;
+      if (flip_data && !from_kernels && n == 0)
+        ld_data[7] = ~ld_data[7];
       do
         @(posedge clk);
       while (ld_ready !== 1'b1);
@@ -322,6 +334,8 @@ module reset_x_tb;
   // Tiles
   // ---------------------------------------------------------------------------
 
+  logic [4:0] rounded_kernel;
+
   task automatic run_tile(input string name, input int kernel_size, input int height);
     int record = find_record(name);
     int expected;
@@ -340,26 +354,42 @@ module reset_x_tb;
     end
     wait_status(STATUS_PENDING, "configuration copied to the core");
 
-    first_beat = beats;
+`ifdef XSIM_KERNEL_ROUNDED
+    // K rounded up to whole row groups keeps the pass count but lets lanes of
+    // kernel rows K and up send updates, the fault that the lane mask removes.
+    rounded_kernel = 5'(4 * ((kernel_size + 3) / 4));
+    force dut.u_sequencer.kernel_size = rounded_kernel;
+    $display("XSIM sequencer kernel size forced to %0d", rounded_kernel);
+`endif
+
+    first_beat  = beats;
+    tile_record = record;
+    tile_beat   = 0;
     @(negedge clk);
     start = 1'b1;
     do
       @(posedge clk);
     while (done !== 1'b1);
     @(negedge clk);
-    start = 1'b0;
+    start       = 1'b0;
+    tile_record = -1;
+`ifdef XSIM_KERNEL_ROUNDED
+    release dut.u_sequencer.kernel_size;
+`endif
     if (beats - first_beat != expected || !last_seen)
       error($sformatf("tile %s gave %0d beats (last %0d), expected %0d", name, beats - first_beat,
                       last_seen, expected));
-    $display("XSIM tile %s: %0d beats", name, beats - first_beat);
+    $display("XSIM tile %s: %0d beats, %0d differ from the record", name, beats - first_beat, mismatches);
+    mismatches = 0;
   endtask
 
   // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
-  // +skip_reset leaves both resets inactive from time 0, and +x_input=ld_data
-  // loads X in place of the tile data. Both must make the run fail.
+  // +skip_reset leaves both resets inactive from time 0, +x_input=ld_data
+  // loads X in place of the tile data, and +flip_pixel inverts one bit of the
+  // first pixel of each tile buffer load. Each must make the run fail.
   string x_input = "";
 
   initial begin
@@ -371,6 +401,9 @@ module reset_x_tb;
       $display("XSIM resets left inactive (+skip_reset)");
     end
     void'($value$plusargs("x_input=%s", x_input));
+    flip_data = $test$plusargs("flip_pixel");
+    if (flip_data)
+      $display("XSIM bit 7 of the first pixel of each channel inverted (+flip_pixel)");
 
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);

@@ -21,7 +21,9 @@ def main():
     parser.add_argument("--design", default="designs/galeras.json")
     parser.add_argument("--work", default="build/checks/xsim")
     parser.add_argument("--plusarg", action="append", default=[],
-                        help="passed to the bench: skip_reset, x_input=ld_data")
+                        help="passed to the bench: skip_reset, x_input=ld_data, flip_pixel")
+    parser.add_argument("--define", action="append", default=[],
+                        help="bench fault: XSIM_KERNEL_ROUNDED")
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
 
@@ -45,7 +47,8 @@ def main():
 
     # Compile and run
     commands = [
-        (["iverilog", "-g2012", "-o", image, "-s", "reset_x_tb"] + sources, os.path.join(work, "compile.log")),
+        (["iverilog", "-g2012", "-o", image, "-s", "reset_x_tb"] + ["-D" + name for name in arguments.define]
+         + sources, os.path.join(work, "compile.log")),
         (["vvp", "-n", image] + ["+" + plusarg for plusarg in arguments.plusarg], log),
     ]
     for command, command_log in commands:
@@ -77,7 +80,8 @@ def main():
     tiles = [line for line in lines if line.startswith("XSIM tile")]
     passed = "XSIM PASS" in lines
     if passed and not errors and len(tiles) == TILES:
-        print("PASS: no control output X after reset, no st_data or drained word X while valid (%d tiles)" % TILES)
+        print("PASS: no control output X after reset, no st_data or drained word X while valid, "
+              "every beat equal to its record (%d tiles)" % TILES)
         return 0
     if not errors and not passed:
         print("FAIL: the X simulation gave no verdict (log %s)" % os.path.relpath(log, ROOT))
