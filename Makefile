@@ -98,7 +98,7 @@ floorplan: $(P)/2_floorplan.odb
 place:     $(P)/3_place.odb $(P)/place.png
 cts:       $(P)/4_cts.odb
 route:     $(P)/5_route.odb
-final:     $(FINAL_FILES) $(P)/final.gds
+final:     $(FINAL_FILES) $(P)/final.gds $(P)/route.png
 views:     $(P)/views/galeras_part.lef $(P)/views/galeras_part_SS.lib \
            $(P)/views/galeras_part_TT.lib $(P)/views/galeras_part_FF.lib \
            $(P)/views/galeras_part.v $(P)/views/galeras_part.spef $(P)/views/galeras_part.sdc
@@ -166,8 +166,8 @@ $(P)/3_place.odb: $(P)/3_place.digest
 	$(call run,$(P)/logs/3_3_place.log,$(OPENROAD) flow/part/place.tcl)
 	@cat $(P)/reports/3_place_slack.txt
 
-$(P)/place.png: $(P)/3_place.odb flow/part/image.py
-	$(call run,$(P)/logs/3_4_image.log,$(PYTHON_EXE) flow/part/image.py $(P)/3_place.def $@)
+$(P)/place.png: $(P)/3_place.odb flow/part/image.py flow/common/layout_picture.py
+	$(call run,$(P)/logs/3_4_image.log,$(OPENROAD_PYTHON) flow/part/image.py $(P)/3_place.odb $@)
 
 # Clock tree and timing repair
 $(P)/4_cts.digest: $(P)/3_place.odb flow/part/cts.tcl $(TIMING_INPUTS) FORCE
@@ -212,6 +212,9 @@ $(P)/final.gds: $(P)/final.def flow/part/stream.py $(MACRO_LEFS)
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEF) $(abspath $(MACRO_LEFS)) \
 	    --gds $(CELL_GDS) --black-box $(BANK_MASTER) --out $@)
 	@tail -n 1 $(P)/logs/6_stream.log
+
+$(P)/route.png: $(P)/final.odb flow/part/image.py flow/common/layout_picture.py
+	$(call run,$(P)/logs/6_image.log,$(OPENROAD_PYTHON) flow/part/image.py $(P)/final.odb $@)
 
 # Hand-off views from the routed database, one session a corner
 $(P)/views/galeras_part.lef: $(P)/final.odb flow/part/abstract.tcl

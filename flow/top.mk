@@ -67,7 +67,7 @@ cts:       $(T)/4_cts.odb
 groute:    $(T)/5_1_grt.odb
 route:     $(T)/5_route.odb
 eco:       $(T)/5_3_eco.odb
-finish:    $(T)/final.odb $(T)/final.gds
+finish:    $(T)/final.odb $(T)/final.gds $(T)/route.png
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -136,7 +136,7 @@ $(T)/3_place.odb: $(T)/3_place.digest
 	$(call run,$(T)/logs/3_3_place.log,$(OPENROAD) flow/top/place.tcl)
 	@cat $(T)/reports/3_place_slack.txt
 
-$(T)/place.png: $(T)/3_place.odb flow/top/picture.py
+$(T)/place.png: $(T)/3_place.odb flow/top/picture.py flow/common/layout_picture.py
 	$(call run,$(T)/logs/3_4_picture.log,$(OPENROAD_PYTHON) flow/top/picture.py $(T)/3_place.odb $@)
 
 # ------------------------------------------------------------------------------
@@ -190,6 +190,9 @@ $(T)/final.gds: $(T)/final.def $(PART_GDS) flow/top/stream.py
 	$(call run,$(T)/logs/6_stream.log,klayout -b -r flow/top/stream.py -rd design=$(DESIGN) \
 	    -rd def_file=$(T)/final.def -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS)" \
 	    -rd blackbox="$(GDS_BLACK_BOXES)" -rd out=$@)
+
+$(T)/route.png: $(T)/final.odb flow/top/picture.py flow/common/layout_picture.py
+	$(call run,$(T)/logs/6_picture.log,$(OPENROAD_PYTHON) flow/top/picture.py $(T)/final.odb $@)
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -92,4 +92,10 @@ Setup fell from +73.1 to +43.5 ps with the split nets, and stays above the
 latest register at 311.6 ps and a spread of 42.0 ps; the project's target of
 300 ps insertion is therefore missed by 11.6 ps (``make checks``).
 
-Layout picture: ``runs/galeras_part_route.png``.
+The layout picture ``galeras_part_route.png`` is drawn from build C's final
+database by ``flow/part/image.py`` (``make final`` writes it as
+``route.png``). Cells are coloured by unit from their instance names, and the
+gates that synthesis left unnamed take the unit of the register that they
+feed. The legend gives the placed cells of each unit, 33,042 in all.
+
+.. image:: galeras_part_route.png

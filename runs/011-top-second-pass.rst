@@ -151,4 +151,10 @@ the partition (311.6 ps against the project's 300 ps) and of the top
 (507.1 ps, with 101.4 ps of register skew against 47.2 ps). Static IR of
 both levels adds to 2.02% against 3%.
 
-Layout picture: ``runs/galeras_route.png``.
+The layout picture ``galeras_route.png`` is drawn from build B's final
+database by ``flow/top/picture.py`` (``make LEVEL=galeras finish`` writes it
+as ``route.png``), with cells coloured by unit as for the partition. T0 to T3
+are the tile buffers and K0 to K3 the kernel stores. The legend gives the
+placed cells of each unit, 32,003 in all.
+
+.. image:: galeras_route.png
