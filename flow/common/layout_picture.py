@@ -196,10 +196,27 @@ def assign_units(block, rules, fallback, passive=()):
     return units
 
 
+def unit_counts(block, units):
+    # Standard cells, registers and macros of each unit, placed or not
+    cells = collections.Counter()
+    registers = collections.Counter()
+    macros = collections.Counter()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        unit = units.get(inst.getName())
+        if master.isBlock():
+            macros[unit] += 1
+        elif not is_physical(inst):
+            cells[unit] += 1
+            if master.isSequential() and not master.getName().startswith("ICG"):
+                registers[unit] += 1
+    return cells, registers, macros
+
+
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
-def draw(block, units, legend, destination, title, pixels_per_micron, labels=None, notes=(),
+def draw(block, units, counts, legend, destination, title, pixels_per_micron, labels=None, notes=(),
          pin_colour=(0, 0, 0)):
     # legend: (unit, colour) in drawing order; macros are drawn as framed boxes
     # with their label from labels(instance name), if any
@@ -219,7 +236,6 @@ def draw(block, units, legend, destination, title, pixels_per_micron, labels=Non
                 margin + int((die.yMax() - rect.yMin()) * scale))
 
     colours = dict(legend)
-    counts = collections.Counter()
     core = block.getCoreArea()
     canvas.fill(*box(core), (236, 236, 236))
 
@@ -227,7 +243,7 @@ def draw(block, units, legend, destination, title, pixels_per_micron, labels=Non
     for inst in block.getInsts():
         if not inst.isPlaced() or not inst.getMaster().isBlock():
             continue
-        unit = units.get(inst.getName())
+        unit = units[inst.getName()]
         colour = colours[unit]
         x0, y0, x1, y1 = box(inst.getBBox())
         canvas.fill(x0, y0, x1, y1, tuple(min(255, c + (255 - c) // 2) for c in colour))
@@ -235,13 +251,11 @@ def draw(block, units, legend, destination, title, pixels_per_micron, labels=Non
         label = labels(inst.getName().replace("\\", "")) if labels else None
         if label:
             canvas.text(x0 + 6, y0 + 6, label, (0, 0, 0))
-        counts[unit] += 1
     for inst in block.getInsts():
         if not inst.isPlaced() or inst.getMaster().isBlock() or is_physical(inst):
             continue
         unit = units[inst.getName()]
         canvas.fill(*box(inst.getBBox()), colours[unit])
-        counts[unit] += 1
 
     # Pins stand out of the die edge
     canvas.frame(*box(die), (0, 0, 0))
@@ -271,4 +285,3 @@ def draw(block, units, legend, destination, title, pixels_per_micron, labels=Non
         canvas.text(x + 26, y, label, (0, 0, 0))
         y += 24
     canvas.write_png(destination, notes)
-    return counts

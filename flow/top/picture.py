@@ -69,9 +69,12 @@ block = db.getChip().getBlock()
 
 units = layout_picture.assign_units(block, RULES, "other logic", FLOW_UNITS)
 title = "%s, %s" % (block.getName(), os.path.basename(arguments.database).split(".")[0])
-counts = layout_picture.draw(block, units, LEGEND, arguments.image, title, arguments.scale, label,
-                             [("Software", "flow/top/picture.py"), ("Source", arguments.database)])
+cells, registers, macros = layout_picture.unit_counts(block, units)
+layout_picture.draw(block, units, cells + macros, LEGEND, arguments.image, title, arguments.scale, label,
+                    [("Software", "flow/top/picture.py"), ("Source", arguments.database)])
 
+print("%-18s %7s %9s %6s" % ("unit", "cells", "registers", "macros"))
 for unit, _ in LEGEND:
-    print("%-18s %7d" % (unit, counts[unit]))
+    print("%-18s %7d %9d %6d" % (unit, cells[unit], registers[unit], macros[unit]))
+print("%-18s %7d %9d %6d" % ("total", sum(cells.values()), sum(registers.values()), sum(macros.values())))
 print("%s written" % arguments.image)
