@@ -60,9 +60,13 @@ below.
      - 31 x 31 kernel, row group 7. Row 62 was never loaded, and a four-state
        run gives X in output row 31 although the kernel row is zero.
      - Every lane whose kernel row is K or more is masked and sends no update.
-     - Bench run ``kernels`` (kernel rows K and up hold random data). The
-       four-state reset simulation with a 7 x 7 and a 13 x 13 tile, no store
-       output unknown, is not written yet.
+     - Bench run ``kernels`` (kernel rows K and up hold random data), and
+       the four-state simulation (``make check-x``). After a reset from an
+       unknown state it runs a tile with a 13 x 13 and one with a 7 x 7
+       kernel, with the unneeded rows left unknown, and checks that no
+       control output is unknown and that every store beat equals its
+       record. It fails when the lanes of kernel rows K and up are let
+       through (Galeras-DWC specification, section 9.3).
    * - R5
      - Serious
      - An AHB configuration write ends 100 ps before the core takes a start.

@@ -41,7 +41,8 @@ Strip width ``STRIP_WIDTH``      8 taps
 MACs a cycle                     128 (4 channels x 4 lanes x 8 taps)
 31 x 31 tile, start to done      at most 34,500 cycles (section 8.1)
 SRAMs                            24 (16 banks, 4 tile buffers, 4 kernel stores)
-Planned cells                    26,000 a partition, 16,000 in the top's own logic
+Planned cells (corrected)        30,500 a partition and 26,300 in the top's own
+                                 logic after synthesis (section 5.3)
 Routing layers                   M1 to M6 in the partition, M1 to M7 in the top
 ===============================  ==============================================
 
@@ -563,6 +564,102 @@ Port buffers of pins over a partition are placed at the spine edge straight
 above or below their pin. The top routes on M1 to M7.
 
 
+5.3 Cell counts
+---------------
+
+The planned counts of 26,000 placed cells a partition and 16,000 in the top's
+own logic were set before any trial synthesis. Both are corrected to what the
+current RTL gives, about 30,500 cells a partition and 26,300 in the top after
+synthesis, and about 33,000 and 32,000 placed. The locked sign-off settings
+are not changed. Their size checks count logic cells without buffers and
+ties, 28,397 in the partition and 24,189 in the top, and both pass.
+
+The counts by unit below are printed by the layout picture scripts
+(``flow/part/image.py`` and ``flow/top/picture.py``) for the synthesized and
+the final databases of runs 010 (build C) and 011 (build B). A cell belongs
+to the unit of its instance name. Synthesis drops the names of most gates
+outside the kept modules, and such a gate is given the unit of the nearest
+named cell that it drives.
+
+The partition synthesizes to 17% more cells than planned because the strip
+width stays at 8 for throughput (run 001), and its outline was fixed from
+the count of the frozen RTL (section 5.1). Its units are counted in the
+table below.
+
+===============================  ===============  ==========  ==========
+Partition unit                   After synthesis  Registers   Placed
+===============================  ===============  ==========  ==========
+Lanes (4)                        19,171           2,000       18,315
+Row shifters (2)                 5,775            1,232       5,598
+Bank logic (4)                   4,046            1,340       4,189
+Crossbar                         775              112         735
+Port rows                        653              309         1,423
+Clear and drain                  72               12          80
+Hold buffers                                                  2,322
+Clock tree                       1                            360
+Unattributed                     25                           20
+Total                            30,518           5,005       33,042
+===============================  ===============  ==========  ==========
+
+The top's own logic comes to 26,234 cells after synthesis and 32,003 placed,
+twice its plan. The plan was not broken down by unit, but two of its parts
+are known. It allowed about 1,050 cells a requantizer (review finding R13)
+and about 4,200 hold buffers (section 8.4). The placed cells of run 011 are
+set against these parts in the table below.
+
+===============================  ================  ==========
+Part of the top                  Plan              Run 011
+===============================  ================  ==========
+Requantizers (4)                 about 4,200       13,910
+Hold buffers                     about 4,200       4,593
+Other logic                      7,600, the rest   11,777
+Clock tree and port buffers      none              1,723
+Total                            16,000            32,003
+===============================  ================  ==========
+
+The top's units are counted in the table below.
+
+===============================  ===============  ==========  ==========
+Top unit                         After synthesis  Registers   Placed
+===============================  ===============  ==========  ==========
+Requantizers (4)                 14,601           804         13,910
+Pixel feed                       2,996            823         2,951
+Store port                       2,922            1,173       2,885
+AHB slave, configuration CDC     2,529            741         2,219
+Sequencer                        1,383            318         1,376
+Weight feed                      1,100            323         1,116
+Load port                        373              141         764
+Drain capture                    286              264         290
+Reset synchronizers              22               7           23
+Hold buffers                                                  4,593
+Clock tree                                                    1,290
+Port buffers                                                  433
+Unattributed                     22                           153
+Total                            26,234           4,594       32,003
+===============================  ===============  ==========  ==========
+
+The requantizers take 56% of the synthesized logic, about 3,650 cells each
+against the 1,050 allowed. Each holds a radix-4 Booth multiplier of the
+33-bit biased sum by the 16-bit scale, whose carry-save rows are kept at the
+full 49 bits, the 49-bit carry-propagate add, the rounding and clamp masks
+for shifts of 0 to 63 (section 4.4), and 201 pipeline registers. The trial
+synthesis of run 004 gave about 3,200 cells for one requantizer alone.
+
+The other units exceed the rest of the plan because they hold data in flight
+in registers. The store port holds two 512-bit groups and the 128-bit beat on
+the port (1,152 registers). The pixel feed holds the 128-bit word sent to
+each partition and the upper 64 bits kept for strips at pixel 8 (768
+registers). The register set of 233 bits is held three times, in the AHB
+registers, in the shadow words held for a copy and in the core's copy
+(section 4.5).
+
+After placement the flow adds 4,593 hold buffers, 1,290 clock tree cells and
+433 port buffers. The hold buffers are close to the estimate in number, but
+most of them serve the scan shift paths rather than the SRAM inputs (section
+8.4). The corrected plan of the top is therefore about 26,300 cells after
+synthesis and 32,000 placed.
+
+
 6. Clocks, resets and modes
 ===========================
 
@@ -816,14 +913,33 @@ address, 64 data)
 Top total                                848                     4,240
 ===============================  ======  ======================  =======
 
-About 2,900 cells a partition and 4,200 in the top are counted in the cell
+About 2,900 cells a partition and 4,200 in the top were counted in the cell
 estimates and in the partition outline. The delay chains are sized from the
-clock skew actually built, not set to a flat five cells. The count and the worst
-add-cycle path of the first routed partition will be recorded with its run.
+clock skew actually built, not set to a flat five cells. Hold is repaired
+with the test controls free, so the shift path from each scan flop to the
+next is repaired as well, and these paths take most of the buffers. The
+routed partition of run 010 holds 2,322 hold buffers and the top of run 011
+holds 4,593. A trace of each final database, forward from every hold buffer
+through buffers and inverters, gives the ends listed in the table below.
+
+=====================  ===========  =========  ===========  ========  ======
+Level                  Scan inputs  Registers  SRAM inputs  Mixed or  Total
+                       only                                 logic
+=====================  ===========  =========  ===========  ========  ======
+Partition (run 010)    1,201        1,049      28           44        2,322
+Top (run 011)          3,189        392        654          358       4,593
+=====================  ===========  =========  ===========  ========  ======
+
+The registers of the partition are mostly its port input registers, and the
+bank write data needs no chain because every write data path runs through
+the add. Both findings and the worst add-cycle path are recorded in run 007.
 
 
 9. Verification
 ===============
+
+9.1 Testbench
+-------------
 
 The testbench runs on the top with the partitions as RTL and checks every
 partition where it stands. The reference model writes the test vectors, and
@@ -883,10 +999,97 @@ On the current RTL all twelve runs pass in about 1.1 s of simulation, and the
 workload run prints ``FIGURE tile31_cycles 34076``. In the ``config_race`` run
 eight tiles used the old set and eight the new one.
 
-The following are not written yet: the run of the ECO revision with width-1 and
-width-2 tiles of height 32 over banks that hold a previous tile's sums (R1), the
-scan shift simulation through every chain, and the four-state reset simulation
-with a 7 x 7 and a 13 x 13 tile (R4).
+The run of the ECO revision with width-1 and width-2 tiles of height 32 over
+banks that hold a previous tile's sums (R1) is not written yet.
+
+
+9.2 Scan shift simulation
+-------------------------
+
+The scan shift simulation runs on the netlist written from the final database
+of each level (``make check-scan``). At the top, the partition's own netlist
+is placed in each of the four partitions. The netlist is simulated in Icarus
+without delays, with cell models made from the functions in the kit's
+Liberty files and with the project's memory and clock gate models. Both
+clocks run at 10 ns with ``scan_en`` and ``test_mode`` high and both resets
+inactive, and a random pattern is shifted into every chain for the length of
+the longest chain plus 300 cycles. A chain passes when its output repeats
+its input after exactly the number of flops in the flow's chain report, true
+or inverted as its number of ``SDFHx1`` stages gives. The chains together
+must hold every scan flop of the netlist.
+
+The simulation covers the stitching, the clock gates in test and the chain
+lengths. It does not cover capture cycles, fault coverage or the timing of
+the shift paths, which the sign-off timing of the ``shift`` mode covers. The
+flops of the two reset synchronizers are not in any chain (section 6.4).
+The results of run 011 (build B) are given in the table below.
+
+=============  ======  =======  ============  ======
+Level          Chains  Flops    Shift cycles  Result
+=============  ======  =======  ============  ======
+Partition      12      5,005    718           pass
+Top            58      24,608   801           pass
+=============  ======  =======  ============  ======
+
+
+9.3 Four-state simulation
+-------------------------
+
+The four-state simulation runs the RTL of the top with the project's memory
+and clock gate models in Icarus (``make check-x``), which keeps the unknown
+values that the two-state bench resolves. Every register and memory word
+starts unknown, and both resets are held for 16 core cycles. Two pin-started
+tiles follow, with the inputs, kernels and configuration of the records
+``kn_k13`` (K = 13, 16 x 16 outputs) and ``kn_k7`` (K = 7, 32 x 32 outputs)
+of bench run ``kernels``. Only the input rows and kernel rows that a tile
+needs are loaded. The rows past them, and kernel rows K and up, stay
+unknown, which is the case of review finding R4.
+
+From the tenth core edge of the reset, and the fifth ``hclk`` edge for the
+AHB outputs, the checks in the table below hold at every edge.
+
+==========================  ================================================
+Signals                     Check
+==========================  ================================================
+Core port controls          ``ld_ready``, ``st_valid``, ``st_last`` and
+                            ``done`` never unknown
+AHB outputs                 ``hreadyout`` and ``hresp`` never unknown
+Partition drain             ``drn_rvalid`` never unknown, and ``drn_rdata``
+                            without an unknown bit while it is high
+Store data                  ``st_data`` without an unknown bit while
+                            ``st_valid`` is high, and each beat equal to its
+                            record
+Beats of a tile             the count of the record (64 and 256), with
+                            ``st_last`` on the last
+==========================  ================================================
+
+The drained words are checked as well as ``st_data``, because the
+requantizer's clamp turns an unknown sum into a known byte in the RTL. The
+check was seen to fail on each of the bad inputs in the table below, which
+``make check-tests`` runs again.
+
+==========================  ================================================
+Bad input                   Result
+==========================  ================================================
+``+skip_reset``             no reset, control outputs unknown, 0 of 2 tiles
+``+x_input=ld_data``        unknown load data, ``st_data`` and drained words
+                            unknown
+``+flip_pixel``             bit 7 of the first pixel of each channel
+                            inverted, 4 beats of each tile differ from the
+                            record
+``XSIM_KERNEL_ROUNDED``     the sequencer's K rounded up to whole row groups,
+                            so the lanes of kernel rows K and up send
+                            updates, and every beat is unknown
+No file list                could not run, reported as a failure
+==========================  ================================================
+
+On the current RTL the run passes in about 15 s, with all 320 beats equal to
+their records. The run checks the RTL only. An unknown condition of an
+``if`` takes the ``else`` branch in simulation, so an unknown value can be
+hidden behind a condition. The netlist is simulated from random and all-ones
+starts by the sign-off gate-level check instead. One reset, two kernel sizes
+and the pin start are run, and neither a reset during a tile nor an AHB
+start is.
 
 
 10. RTL freeze
