@@ -257,7 +257,7 @@ module reset_x_tb;
   // Load port
   // ---------------------------------------------------------------------------
 
-  bit x_data   = 1'b0;
+  bit x_data    = 1'b0;
   bit flip_data = 1'b0;
 
   task automatic load_burst(input int select, input bit from_kernels, input int offset, input int count);
