@@ -917,22 +917,23 @@ About 2,900 cells a partition and 4,200 in the top were counted in the cell
 estimates and in the partition outline. The delay chains are sized from the
 clock skew actually built, not set to a flat five cells. Hold is repaired
 with the test controls free, so the shift path from each scan flop to the
-next is repaired as well, and these paths take most of the buffers. The
+next is repaired as well, and these paths take the largest share. The
 routed partition of run 010 holds 2,322 hold buffers and the top of run 011
 holds 4,593. A trace of each final database, forward from every hold buffer
 through buffers and inverters, gives the ends listed in the table below.
 
 =====================  ===========  =========  ===========  ========  ======
-Level                  Scan inputs  Registers  SRAM inputs  Mixed or  Total
-                       only                                 logic
+Level                  Scan inputs  Register   SRAM inputs  Mixed or  Total
+                       only         data                    logic
 =====================  ===========  =========  ===========  ========  ======
 Partition (run 010)    1,201        1,049      28           44        2,322
 Top (run 011)          3,189        392        654          358       4,593
 =====================  ===========  =========  ===========  ========  ======
 
-The registers of the partition are mostly its port input registers, and the
-bank write data needs no chain because every write data path runs through
-the add. Both findings and the worst add-cycle path are recorded in run 007.
+The register data ends of the partition are mostly its port input registers,
+and the bank write data needs no chain because every write data path runs
+through the add. Both findings and the worst add-cycle path are recorded in
+run 007.
 
 
 9. Verification
