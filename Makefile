@@ -101,7 +101,8 @@ route:     $(P)/5_route.odb
 final:     $(FINAL_FILES) $(P)/final.gds
 views:     $(P)/views/galeras_part.lef $(P)/views/galeras_part_SS.lib \
            $(P)/views/galeras_part_TT.lib $(P)/views/galeras_part_FF.lib \
-           $(P)/views/galeras_part.v $(P)/views/galeras_part.spef $(P)/views/galeras_part.sdc
+           $(P)/views/galeras_part.v $(P)/views/galeras_part.spef \
+           $(P)/views/galeras_part_func.sdc $(P)/views/galeras_part_shift.sdc
 
 # Synthesis
 $(P)/synth.digest: $(RTL_FILES) flow/part/synth.tcl flow/common/libraries.tcl $(MACRO_LIBS) FORCE
@@ -224,9 +225,8 @@ $(P)/views/galeras_part.v: $(P)/final.v
 $(P)/views/galeras_part.spef: $(P)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
-$(P)/views/galeras_part.sdc: $(SDC_FILE)
-	@mkdir -p $(@D)
-	cp $< $@
+$(P)/views/galeras_part_%.sdc: $(P)/final.odb $(P)/final.spef flow/part/abstract.tcl $(TIMING_INPUTS)
+	$(call run,$(P)/logs/7_sdc_$*.log,env ABSTRACT=sdc SIGNOFF_MODE=$* $(OPENROAD) flow/part/abstract.tcl)
 
 # Sign-off of the partition, every check
 signoff-part: $(P)/final.gds $(FINAL_FILES)
@@ -277,3 +277,11 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) checks || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# make handoff: GDS, netlist, abstract LEF, Liberty at SS, TT and FF, SPEF and
+# the SDC of each mode, for both levels of REVISION (default base), in
+# build/handoff/REVISION/.
+include flow/handoff.mk

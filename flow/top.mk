@@ -62,12 +62,15 @@ endif
 synth:     $(T)/synth.v $(T)/1_synth.odb
 floorplan: $(T)/2_floorplan.odb
 place:     $(T)/3_place.odb $(T)/place.png
-.PHONY: cts groute route eco finish signoff-top
+.PHONY: cts groute route eco finish views signoff-top
 cts:       $(T)/4_cts.odb
 groute:    $(T)/5_1_grt.odb
 route:     $(T)/5_route.odb
 eco:       $(T)/5_3_eco.odb
 finish:    $(T)/final.odb $(T)/final.gds
+views:     $(T)/views/galeras.lef $(T)/views/galeras_SS.lib $(T)/views/galeras_TT.lib \
+           $(T)/views/galeras_FF.lib $(T)/views/galeras.v $(T)/views/galeras.spef \
+           $(T)/views/galeras_func.sdc $(T)/views/galeras_shift.sdc
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -176,7 +179,7 @@ $(T)/5_3_eco.odb: $(T)/5_3_eco.digest
 # ------------------------------------------------------------------------------
 $(T)/final.digest: $(T)/5_3_eco.odb flow/top/finish.tcl flow/top/clock.tcl $(TOP_TIMING_INPUTS) FORCE
 	$(call digest,$(SIGNOFF_MODE))
-$(T)/final.odb $(T)/final.def $(T)/final.v &: $(T)/final.digest
+$(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/final.digest
 	$(call run,$(T)/logs/6_finish.log,$(OPENROAD) flow/top/finish.tcl)
 	@cat $(T)/reports/6_final_slack.txt
 
@@ -190,6 +193,28 @@ $(T)/final.gds: $(T)/final.def $(PART_GDS) flow/top/stream.py
 	$(call run,$(T)/logs/6_stream.log,klayout -b -r flow/top/stream.py -rd design=$(DESIGN) \
 	    -rd def_file=$(T)/final.def -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS)" \
 	    -rd blackbox="$(GDS_BLACK_BOXES)" -rd out=$@)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# One session a view. The Liberty views are timed with the functional SDC,
+# so that file comes first.
+$(T)/views/galeras.lef: $(T)/final.odb flow/top/abstract.tcl
+	$(call run,$(T)/logs/7_abstract_lef.log,env ABSTRACT=lef $(OPENROAD) flow/top/abstract.tcl)
+
+$(T)/views/galeras_%.sdc: $(T)/final.odb $(T)/final.spef flow/top/abstract.tcl $(TOP_TIMING_INPUTS)
+	$(call run,$(T)/logs/7_sdc_$*.log,env ABSTRACT=sdc SIGNOFF_MODE=$* $(OPENROAD) flow/top/abstract.tcl)
+
+$(T)/views/galeras_%.lib: $(T)/views/galeras_func.sdc $(T)/final.odb $(T)/final.spef flow/top/abstract.tcl \
+                          $(TOP_TIMING_INPUTS)
+	$(call run,$(T)/logs/7_abstract_$*.log,env ABSTRACT=$* $(OPENROAD) flow/top/abstract.tcl)
+
+$(T)/views/galeras.v: $(T)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(T)/views/galeras.spef: $(T)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -53,6 +53,24 @@ if {$view eq "lef"} {
 }
 
 # ------------------------------------------------------------------------------
+# Resolved constraints, one mode a session
+# ------------------------------------------------------------------------------
+# All three corners are loaded, so the register that each port budget names
+# is the one nearest the mean clock arrival at every corner. The clock port
+# keeps its driving cell here, as in sign-off.
+if {$view eq "sdc"} {
+    set ::clock_tree_built 1
+    read_timing_libraries $corners
+    read_db $build_dir/final.odb
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/final.spef
+    }
+    read_sdc $sdc_file
+    write_sdc -no_timestamp -digits 3 $views_dir/${design}_$::SIGNOFF_MODE.sdc
+    exit
+}
+
+# ------------------------------------------------------------------------------
 # Timing model, one corner a session
 # ------------------------------------------------------------------------------
 # The clock port is left undriven (see the SDC), the source latency is zero
