@@ -72,10 +72,11 @@ KLayout and Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 |---|---|
 | `make test` | The landing checks (CI): lock, design, bench, coverage and mutants at both levels, the partition flow through placement with its checks, early sign-off runs of both levels, generator tests |
 | `make place` | Partition from RTL to detailed placement (`build/galeras_part/3_place.odb`) |
-| `make views` | Partition abstract LEF and Liberty for SS, TT and FF |
+| `make views` | Partition abstract LEF, Liberty for SS, TT and FF, and resolved SDC of each mode (`LEVEL=galeras` for the top's) |
 | `make LEVEL=galeras place` | Top from RTL to detailed placement, reading the partition views |
 | `make LEVEL=galeras finish` | Top through clock tree, routing, the hold ECO on the routed database (`flow/top/eco.tcl`) and extraction |
 | `make signoff` | Both levels to GDS, both sign-off runs, then the project's checks (`make checks`) |
+| `make handoff` | GDS, netlist, abstract, Liberty (SS, TT, FF), SPEF and SDC (func, shift) of both levels in `build/handoff/base/` |
 | `signoff run signoff/galeras_part.toml` | Sign-off of the partition (then `signoff/galeras.toml` for the top) |
 
 Every stage saves a database under `build/LEVEL/` and reruns only when the
@@ -92,5 +93,5 @@ content of its inputs changes. `THREADS` (default 4) pins the thread count.
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO and stream scripts |
 | `signoff/` | Sign-off configurations and the specification's locked limits |
-| `doc/` | Specification, interface specification, design review |
+| `doc/` | Specification, interface specification, design review, integration notes |
 | `runs/` | Run table and records, layout pictures |
