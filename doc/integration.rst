@@ -365,8 +365,31 @@ Another revision is built with ``make handoff REVISION=NAME
 REVISION_BUILD=FOLDER``, which reads both levels from ``FOLDER/galeras_part``
 and ``FOLDER/galeras`` after the rule ``handoff-levels-NAME`` has brought
 them up to date. The ECO revision adds its ECO script, its equivalence result and
-its count of moved cells, listed in ``HANDOFF_EXTRAS``. The collection stops
-when a view is missing or older than its level's database.
+its count of moved cells, listed in ``HANDOFF_EXTRAS``.
+
+The collection stops when a view is missing or older than its level's
+database. The collected views are then checked against each other, and
+``make handoff`` fails on any of the checks in the table below. The result is
+kept in ``build/handoff/REVISION.check.log``.
+
+=========================  ==================================================
+Check                      Rule
+=========================  ==================================================
+Pins                       the signal pins of the LEF, the netlist and each
+                           Liberty view are the same
+Corners                    each Liberty view has its corner's name and
+                           nominal conditions (0.63 V and 100 C at SS, 0.70 V
+                           and 25 C at TT, 0.77 V and 0 C at FF)
+Clock insertion            the insertion of every clock pin falls from SS to
+                           TT to FF
+Modes                      each SDC defines every clock at the period of the
+                           locked limits for its mode and holds ``scan_en``
+                           and ``test_mode`` at 0 (func) or 1 (shift)
+=========================  ==================================================
+
+The insertion check catches a view written with several corners loaded,
+which gets the slow corner's delays at the fast corner and hides hold
+misses at the chip level.
 
 
 11. Open misses

@@ -28,9 +28,10 @@ handoff-levels-base:
 # Collection
 # ------------------------------------------------------------------------------
 # A view older than its level's database was not written from it, so the
-# collection stops there.
-handoff:
-	@$(MAKE) --no-print-directory THREADS=$(THREADS) handoff-levels-$(REVISION)
+# collection stops there. The views are then held against each other: pins,
+# corner conditions, clock insertion by corner, and clocks and test controls
+# of each mode.
+handoff: handoff-levels-$(REVISION)
 	@rm -rf $(HANDOFF_DIR)
 	@set -e; for level in $(HANDOFF_LEVELS); do \
 	    source=$(REVISION_BUILD)/$$level; \
@@ -43,5 +44,8 @@ handoff:
 	    cp $(foreach view,$(HANDOFF_VIEWS),$$source/views/$${level}$(view)) $(HANDOFF_DIR)/$$level/; \
 	done
 	@$(if $(HANDOFF_EXTRAS),cp $(HANDOFF_EXTRAS) $(HANDOFF_DIR)/)
+	@python3 tools/check_handoff.py $(HANDOFF_DIR) > build/handoff/$(REVISION).check.log \
+	    || { grep FAIL build/handoff/$(REVISION).check.log; exit 1; }
+	@tail -n 1 build/handoff/$(REVISION).check.log
 	@cd $(HANDOFF_DIR) && find . -type f ! -name MD5SUMS | sort | xargs md5sum > MD5SUMS
 	@echo "handoff $(REVISION): $$(wc -l < $(HANDOFF_DIR)/MD5SUMS) files in $(HANDOFF_DIR)"

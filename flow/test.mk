@@ -48,3 +48,4 @@ ci-flow:
 ci-units:
 	$(call step,memgen,python3 tests/memgen_test.py)
 	$(call step,model,python3 model/galeras_model.py --check)
+	$(call step,handoff_check,python3 tests/handoff_check_test.py)
