@@ -43,11 +43,12 @@ run 011 (build B), after extraction, as the sign-off runs report them.
 
 Closed: specification, interface and review table, model, RTL (frozen),
 bench, mutants and coverage in CI, both levels routed with GDS and a whole
-sign-off run each, hand-off views from the routed partition, the partition's
-sign-off (PASS), the top's rtl, gatesim, drc, lvs, structure and levels
-checks, the hold ECO stage on the routed top (`flow/top/eco.tcl`), `make
-signoff`, the scan-shift and four-state checks (pass at both levels), and the
-targets' clock figures read from register pins only.
+sign-off run each, the base revision's hand-off views of both levels (`make
+handoff`, checked against each other, see the integration notes), the
+partition's sign-off (PASS), the top's rtl, gatesim, drc, lvs, structure and
+levels checks, the hold ECO stage on the routed top (`flow/top/eco.tcl`),
+`make signoff`, the scan-shift and four-state checks (pass at both levels),
+and the targets' clock figures read from register pins only.
 
 Open:
 
