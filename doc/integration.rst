@@ -43,8 +43,9 @@ Level              Die (um)                Core (um)               Layers
 ``galeras``        314.928 x 304.560       313.200 x 302.400       M1 to M7
 =================  ======================  ======================  ==========
 
-The top's abstract blocks every layer from M1 to M7 over the whole die, so
-only M8 and M9 are free for chip routing over the macro. The partition's
+The top's abstract blocks every layer from M1 to M7 over the full height
+and from x = 0.864 to 314.064 um, so only M8 and M9 are free for chip routing
+over the macro. The partition's
 abstract leaves its reserved M6 bands free (section 4).
 
 The partitions are placed two by two around a horizontal spine, with their
