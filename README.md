@@ -43,11 +43,12 @@ run 011 (build B), after extraction, as the sign-off runs report them.
 
 Closed: specification, interface and review table, model, RTL (frozen),
 bench, mutants and coverage in CI, both levels routed with GDS and a whole
-sign-off run each, hand-off views from the routed partition, the partition's
-sign-off (PASS), the top's rtl, gatesim, drc, lvs, structure and levels
-checks, the hold ECO stage on the routed top (`flow/top/eco.tcl`), `make
-signoff`, the scan-shift and four-state checks (pass at both levels), and the
-targets' clock figures read from register pins only.
+sign-off run each, the base revision's hand-off views of both levels (`make
+handoff`, checked against each other, see the integration notes), the
+partition's sign-off (PASS), the top's rtl, gatesim, drc, lvs, structure and
+levels checks, the hold ECO stage on the routed top (`flow/top/eco.tcl`),
+`make signoff`, the scan-shift and four-state checks (pass at both levels),
+and the targets' clock figures read from register pins only.
 
 Open:
 
@@ -72,10 +73,11 @@ KLayout and Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 |---|---|
 | `make test` | The landing checks (CI): lock, design, bench, coverage and mutants at both levels, the partition flow through placement with its checks, early sign-off runs of both levels, generator tests |
 | `make place` | Partition from RTL to detailed placement (`build/galeras_part/3_place.odb`) |
-| `make views` | Partition abstract LEF and Liberty for SS, TT and FF |
+| `make views` | Partition abstract LEF, Liberty for SS, TT and FF, and resolved SDC of each mode (`LEVEL=galeras` for the top's) |
 | `make LEVEL=galeras place` | Top from RTL to detailed placement, reading the partition views |
 | `make LEVEL=galeras finish` | Top through clock tree, routing, the hold ECO on the routed database (`flow/top/eco.tcl`) and extraction |
 | `make signoff` | Both levels to GDS, both sign-off runs, then the project's checks (`make checks`) |
+| `make handoff` | GDS, netlist, abstract, Liberty (SS, TT, FF), SPEF and SDC (func, shift) of both levels in `build/handoff/base/` |
 | `signoff run signoff/galeras_part.toml` | Sign-off of the partition (then `signoff/galeras.toml` for the top) |
 
 Every stage saves a database under `build/LEVEL/` and reruns only when the
@@ -92,5 +94,5 @@ content of its inputs changes. `THREADS` (default 4) pins the thread count.
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO and stream scripts |
 | `signoff/` | Sign-off configurations and the specification's locked limits |
-| `doc/` | Specification, interface specification, design review |
+| `doc/` | Specification, interface specification, design review, integration notes |
 | `runs/` | Run table and records, layout pictures |
