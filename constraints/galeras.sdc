@@ -61,6 +61,11 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
+# The partition's Liberty holds one arc an output, taken on its late path.
+# Timed flat, its early path is 0.914 of that arc at SS and at FF, so the
+# partition's arcs carry an early derate of 0.91 in place of 0.95.
+set_timing_derate -early 0.91 -cell_delay [get_lib_cells */galeras_part]
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
@@ -69,17 +74,23 @@ source /opt/signoff/sdc.tcl
 set core_edge   [at_mean_arrival clk]
 set fabric_edge [at_mean_arrival hclk]
 
+# The clock tree stage repairs input hold with ::port_hold_margin (ps) more
+# than the budget, because routing moves each port register's clock away
+# from the mean arrival that the budget counts from (run 011 lost up to 35
+# ps there). Sign-off never sets it, so it reads the budget itself.
+set input_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+
 # Load and store ports
 set stream_in  [get_ports {ld_valid ld_data[*] ld_sel[*] ld_last st_ready}]
 set stream_out [get_ports {ld_ready st_valid st_data[*] st_last}]
 set_input_delay  {*}$core_edge -max 425 $stream_in
-set_input_delay  {*}$core_edge -min 0   $stream_in
+set_input_delay  {*}$core_edge -min $input_min $stream_in
 set_output_delay {*}$core_edge -max 425 $stream_out
 set_output_delay {*}$core_edge -min 0   $stream_out
 
 # Start and done
 set_input_delay  {*}$core_edge -max 380 [get_ports start]
-set_input_delay  {*}$core_edge -min 0   [get_ports start]
+set_input_delay  {*}$core_edge -min $input_min [get_ports start]
 set_output_delay {*}$core_edge -max 380 [get_ports done]
 set_output_delay {*}$core_edge -min 0   [get_ports done]
 
@@ -87,7 +98,7 @@ set_output_delay {*}$core_edge -min 0   [get_ports done]
 set ahb_in  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hwdata[*] hready}]
 set ahb_out [get_ports {hreadyout hresp hrdata[*]}]
 set_input_delay  {*}$fabric_edge -max 1000 $ahb_in
-set_input_delay  {*}$fabric_edge -min 0    $ahb_in
+set_input_delay  {*}$fabric_edge -min $input_min $ahb_in
 set_output_delay {*}$fabric_edge -max 1000 $ahb_out
 set_output_delay {*}$fabric_edge -min 0    $ahb_out
 
@@ -104,11 +115,11 @@ set core_scan_out   [get_ports $core_scan_out]
 set fabric_scan_in  [get_ports {scan_in[57]}]
 set fabric_scan_out [get_ports {scan_out[57]}]
 set_input_delay  {*}$core_edge   -max 425  $core_scan_in
-set_input_delay  {*}$core_edge   -min 0    $core_scan_in
+set_input_delay  {*}$core_edge   -min $input_min $core_scan_in
 set_output_delay {*}$core_edge   -max 425  $core_scan_out
 set_output_delay {*}$core_edge   -min 0    $core_scan_out
 set_input_delay  {*}$fabric_edge -max 1000 $fabric_scan_in
-set_input_delay  {*}$fabric_edge -min 0    $fabric_scan_in
+set_input_delay  {*}$fabric_edge -min $input_min $fabric_scan_in
 set_output_delay {*}$fabric_edge -max 1000 $fabric_scan_out
 set_output_delay {*}$fabric_edge -min 0    $fabric_scan_out
 

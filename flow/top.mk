@@ -41,8 +41,10 @@ export PLACE_DENSITY           = 0.55
 export SCAN_GROUPS             = clk:48-56 hclk:57
 
 # Clock tree and repair. The hold margin covers the move from the partition's
-# placed views to its routed ones.
+# placed views to its routed ones, and input ports get the port margin on top
+# (constraints/galeras.sdc).
 export HOLD_MARGIN_PS          = 15
+export PORT_HOLD_MARGIN_PS     = 30
 export ECO_HOLD_MARGIN_PS      = 10
 
 # GDS: the kit's SRAMs have no layout and stay black boxes
@@ -146,7 +148,7 @@ $(T)/place.png: $(T)/3_place.odb flow/top/picture.py flow/common/layout_picture.
 # Clock tree
 # ------------------------------------------------------------------------------
 $(T)/4_cts.digest: $(T)/3_place.odb flow/top/cts.tcl flow/top/clock.tcl flow/common/clock_tree.tcl $(TOP_TIMING_INPUTS) FORCE
-	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS))
+	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS) $(PORT_HOLD_MARGIN_PS))
 $(T)/4_cts.odb: $(T)/4_cts.digest
 	$(call run,$(T)/logs/4_cts.log,$(OPENROAD) flow/top/cts.tcl)
 	@head -n 2 $(T)/reports/clock_tree.txt

@@ -101,6 +101,8 @@ proc bisect_groups {items fanout} {
                    [bisect_groups [lrange $items $split end] $fanout]]
 }
 
+# A net never takes its driver's name: SPEF readers then confuse the two and
+# leave the net without parasitics.
 proc place_new_buffer {master name x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
@@ -109,7 +111,7 @@ proc place_new_buffer {master name x y} {
     }
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     return $inst

@@ -169,7 +169,7 @@ proc build_partition_branch {port_net pins} {
     set y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
     set trunk [insert_buffer -buffer_cell $::clock_buffer -net [get_nets [$port_net getName]] \
         -load_pins [get_pins $names] -location [list $x $y] \
-        -buffer_name partition_clock_trunk -net_name partition_clock_trunk]
+        -buffer_name partition_clock_trunk -net_name partition_clock_spine]
     set trunk [sta::sta_to_db_inst $trunk]
     dict set ::branch head $trunk
     dict set ::branch trunk $trunk
@@ -197,7 +197,7 @@ proc pad_clock_net {net load_iterms pad_name} {
     }
     set pad [insert_buffer -buffer_cell $::pad_buffer -net [get_nets [$net getName]] -load_pins [get_pins $names] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $pad_name -net_name $pad_name]
+        -buffer_name $pad_name -net_name ${pad_name}_clock]
     return [sta::sta_to_db_inst $pad]
 }
 

@@ -154,7 +154,9 @@ estimate_parasitics -placement
 balance_partitions $clock_spine(clk) 15 30
 write_db $build_dir/4_1_cts.odb
 
+# Input hold is repaired with the extra port margin of the constraints.
 set ::clock_tree_built 1
+set ::port_hold_margin $::env(PORT_HOLD_MARGIN_PS)
 read_sdc $sdc_file
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
@@ -175,6 +177,8 @@ set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 
 detailed_placement
 check_placement
+unset ::port_hold_margin
+read_sdc $sdc_file
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -48,6 +48,18 @@ proc slack_report {file title} {
 extract_and_time $build_dir/5_3_eco_before.spef
 slack_report $reports/5_3_eco_before.txt "Before the ECO"
 
+# A routed database that already holds goes on unchanged.
+unset_case_analysis $test_controls
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
+if {$worst_hold >= 0} {
+    puts [format "ECO: worst hold slack %.1f ps with the test controls free, no repair" $worst_hold]
+    write_db $build_dir/5_3_eco.odb
+    file copy -force $build_dir/5_3_eco_before.spef $build_dir/5_3_eco_after.spef
+    slack_report $reports/5_3_eco_after.txt "After the ECO (no repair needed)"
+    exit
+}
+
 # ------------------------------------------------------------------------------
 # Hold repair
 # ------------------------------------------------------------------------------
