@@ -39,6 +39,10 @@ REG_SCALE  = 0x020
 PLAN_OVERHEAD = 996
 TILE31_LIMIT  = 34500
 
+# Revisions: the ECO revision writes the first update of each accumulator
+# in a tile without reading the bank
+REVISIONS = ("base", "eco")
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -234,15 +238,17 @@ def kernel_set_beats(kernels):
 # ------------------------------------------------------------------------------
 
 class Engine:
-    def __init__(self, fault=None):
+    def __init__(self, fault=None, revision="base"):
+        assert revision in REVISIONS
         self.fault = fault
+        self.revision = revision
         self.tile_buffer = [[0] * TILE_WORDS for _ in range(CHANNELS)]
         self.kernel_store = [[0] * (2 * KSET_WORDS) for _ in range(CHANNELS)]
         # banks[c][b][2*word + half]; None marks an accumulator left unknown by a core reset
         self.banks = [[[None] * (2 * BANK_WORDS) for _ in range(BANKS)] for _ in range(CHANNELS)]
 
     def copy(self):
-        other = Engine(self.fault)
+        other = Engine(self.fault, self.revision)
         other.tile_buffer = [list(m) for m in self.tile_buffer]
         other.kernel_store = [list(m) for m in self.kernel_store]
         other.banks = [[list(b) for b in ch] for ch in self.banks]
@@ -295,7 +301,8 @@ class Engine:
         weights = {}
         items = schedule(config.kernel, config.height, config.width,
                          row_mask=self.fault != "mask")
-        for _, _, group, strip, row, column, lanes in items:
+        first_lane = 1 if self.fault == "first" else 0
+        for _, number, group, strip, row, column, lanes in items:
             if not lanes:
                 continue
             first = STRIP_WIDTH * strip + column
@@ -307,6 +314,9 @@ class Engine:
                 partial = sum(w * p for w, p in zip(weights[key], window))
                 bank, word, half = bank_location(row - lane, column)
                 old = banks[bank][2 * word + half]
+                # lane 0 in pass 0 is the first update of its accumulator
+                if self.revision == "eco" and number == 0 and lane == first_lane:
+                    old = 0
                 banks[bank][2 * word + half] = None if old is None else (old + partial) & MASK32
 
     def result(self, channel, config, y, x):
@@ -365,14 +375,15 @@ def print_cycles(kernel, height, width):
 # Self-check against a direct convolution
 # ------------------------------------------------------------------------------
 
-def direct_results(images, kernels, accumulators, config):
+def direct_results(images, kernels, accumulators, config, revision="base"):
     """Nested-loop convolution and requantization, independent of the engine."""
     beats = []
     outputs = [[[0] * config.width for _ in range(config.height)] for _ in range(CHANNELS)]
+    fresh = revision == "eco" and config.kernel > 0
     for c in range(CHANNELS):
         for y in range(config.height):
             for x in range(config.width):
-                total = accumulators[c][y][x]
+                total = 0 if fresh else accumulators[c][y][x]
                 for i in range(config.kernel):
                     for j in range(config.kernel):
                         total += kernels[c][i][j] * images[c][y + i][x + j]
@@ -402,9 +413,9 @@ def random_config(rng):
                   kernel_set=rng.getrandbits(1), bias=bias, scale=scale, shift=shift)
 
 
-def self_check(cases, seed, fault):
+def self_check(cases, seed, fault, revision):
     rng = random.Random(seed)
-    engine = Engine(fault)
+    engine = Engine(fault, revision)
     images = [[[signed(rng.getrandbits(8), 8) for _ in range(INPUT_COLS)]
                for _ in range(INPUT_ROWS)] for _ in range(CHANNELS)]
     kernel_sets = [[[[signed(rng.getrandbits(8), 8) for _ in range(32)] for _ in range(32)]
@@ -424,7 +435,7 @@ def self_check(cases, seed, fault):
             first = False
         if config.clear:
             accumulators = [[[0] * MAX_TILE for _ in range(MAX_TILE)] for _ in range(CHANNELS)]
-        expected = direct_results(images, kernel_sets[config.kernel_set], accumulators, config)
+        expected = direct_results(images, kernel_sets[config.kernel_set], accumulators, config, revision)
         seen = engine.run_tile(config)
         conflicts, shortest = schedule_report(config.kernel, config.height, config.width)
         bad = sum(a != b for a, b in zip(expected, seen)) + abs(len(expected) - len(seen))
@@ -444,9 +455,9 @@ def self_check(cases, seed, fault):
             failures += 1
 
     if failures:
-        print(f"MODEL CHECK FAIL ({failures} of {cases} cases)")
+        print(f"MODEL CHECK FAIL ({failures} of {cases} cases, {revision} revision)")
         return 1
-    print(f"MODEL CHECK PASS ({cases} cases)")
+    print(f"MODEL CHECK PASS ({cases} cases, {revision} revision)")
     return 0
 
 
@@ -460,9 +471,11 @@ def main():
                         help="compare the engine with a direct convolution on random tiles")
     parser.add_argument("--cases", type=int, default=40)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--fault", choices=["mask", "round"],
-                        help="perturb the engine (row mask off, or ties away from zero) "
-                             "to show that the check fails")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="base, or eco with the first update written without the read data")
+    parser.add_argument("--fault", choices=["mask", "round", "first"],
+                        help="perturb the engine (row mask off, ties away from zero, or the "
+                             "first update taken from lane 1) to show that the check fails")
     parser.add_argument("--cycles", nargs=3, type=int, metavar=("K", "H", "W"),
                         help="print the cycle budget of one tile")
     args = parser.parse_args()
@@ -470,7 +483,7 @@ def main():
     if args.cycles:
         print_cycles(*args.cycles)
     if args.check:
-        return self_check(args.cases, args.seed, args.fault)
+        return self_check(args.cases, args.seed, args.fault, args.revision)
     if not args.cycles:
         print_cycles(31, 32, 32)
     return 0

@@ -3,6 +3,7 @@
 # gen_cases.py      Bench vectors for galeras_tb from the model
 # ==============================================================================
 
+import argparse
 import math
 import os
 import random
@@ -10,8 +11,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from galeras_model import (CHANNELS, INPUT_COLS, INPUT_ROWS, MASK32, Config, Engine,  # noqa: E402
-                           kernel_set_beats, requantize, schedule_report, signed,
+from galeras_model import (CHANNELS, INPUT_COLS, INPUT_ROWS, MASK32, REVISIONS, Config,  # noqa: E402
+                           Engine, kernel_set_beats, requantize, schedule_report, signed,
                            tile_buffer_words)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -88,10 +89,12 @@ def cfg(kernel, height, width, clear=True, kernel_set=0, bias=(5, -7, 300, -1000
 
 
 class Scenario:
-    def __init__(self, run, records):
+    def __init__(self, run, records, revision):
         self.run = run
         self.records = records
-        self.engine = Engine()
+        self.revision = revision
+        self.eco = revision == "eco"
+        self.engine = Engine(revision=revision)
 
     def load_image(self, image, channels=range(CHANNELS)):
         for c in channels:
@@ -137,7 +140,12 @@ class Records:
 def run_workload(s):
     s.load_image(IMG_A)
     s.load_kernel(KER_A, 0)
-    s.tile("wl_k31", cfg(31, 32, 32, bias=(100, -100, 2000, -3000)))
+    config = cfg(31, 32, 32, bias=(100, -100, 2000, -3000))
+    if s.eco:
+        # the clear left on, then the new tile start over the sums of that tile
+        s.tile("wl_k31c", config)
+        config = config.replace(clear=False)
+    s.tile("wl_k31", config)
 
 
 def run_kernels(s):
@@ -175,6 +183,11 @@ def run_shapes(s):
             ("sh_h32w3", 7, 32, 3), ("sh_h9w1", 13, 9, 1), ("sh_h12w2", 9, 12, 2),
             ("sh_h6w3", 31, 6, 3)):
         s.tile(name, cfg(kernel, height, width))
+    if s.eco:
+        # narrow tiles without the clear over banks that hold a previous tile's sums
+        s.tile("sh_fill", cfg(7, 32, 32))
+        s.tile("sh_h32w1_over", cfg(13, 32, 1, clear=False))
+        s.tile("sh_h32w2_over", cfg(9, 32, 2, clear=False))
 
 
 def run_back_to_back(s):
@@ -313,6 +326,12 @@ def run_core_reset(s):
     s.core_reset()
     s.load_image(IMG_A, channels=[0])
     s.tile("cx_ld", cfg(3, 8, 20))
+    if s.eco:
+        # a tile without the clear cut in its first pass, then run again
+        first_pass = cfg(13, 16, 16, clear=False, kernel_set=1)
+        s.either("cx_p0", first_pass)
+        s.core_reset()
+        s.tile("cx_p0", first_pass)
 
 
 def run_start_reset(s):
@@ -424,23 +443,35 @@ def result_words(records):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Bench vectors for galeras_tb")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="eco writes only tests/cases/eco/results.hex, for the patched bench")
+    args = parser.parse_args()
+
     records = Records()
     for run, build in RUNS:
-        build(Scenario(run, records))
+        build(Scenario(run, records, args.revision))
 
-    os.makedirs(CASES, exist_ok=True)
-    images = [w for img in IMAGE_WORDS_BY_ID for ch in img for w in ch]
-    kernels = [b for k in KERNEL_BEATS_BY_ID for b in k]
-    assert len(images) == IMAGE_WORDS and len(kernels) == KERNEL_WORDS
-    write_words(os.path.join(CASES, "images.hex"), images, 128,
-                ["image i, channel c, word w at 1024*i + 256*c + w (ld_sel c, beat w)"])
-    write_words(os.path.join(CASES, "kernels.hex"), kernels, 128,
-                ["kernel k, beat n of a kernel-set load at 256*k + n"])
+    if args.revision == "base":
+        results = os.path.join(CASES, "results.hex")
+        os.makedirs(CASES, exist_ok=True)
+        images = [w for img in IMAGE_WORDS_BY_ID for ch in img for w in ch]
+        kernels = [b for k in KERNEL_BEATS_BY_ID for b in k]
+        assert len(images) == IMAGE_WORDS and len(kernels) == KERNEL_WORDS
+        write_words(os.path.join(CASES, "images.hex"), images, 128,
+                    ["image i, channel c, word w at 1024*i + 256*c + w (ld_sel c, beat w)"])
+        write_words(os.path.join(CASES, "kernels.hex"), kernels, 128,
+                    ["kernel k, beat n of a kernel-set load at 256*k + n"])
+    else:
+        results = os.path.join(CASES, "eco", "results.hex")
+        os.makedirs(os.path.dirname(results), exist_ok=True)
     words = result_words(records)
     data_words = sum(1 for w in words if not isinstance(w, str))
     assert data_words <= RESULT_WORDS, f"{data_words} result words, the bench holds {RESULT_WORDS}"
-    write_words(os.path.join(CASES, "results.hex"), words, 128,
-                ["record: name (ASCII), {ctrl, shape, beat count}, BIAS[3..0], SCALE[3..0], beats"])
+    notes = ["record: name (ASCII), {ctrl, shape, beat count}, BIAS[3..0], SCALE[3..0], beats"]
+    if args.revision == "eco":
+        notes.insert(0, "ECO revision (--revision eco): first updates written without the read data")
+    write_words(results, words, 128, notes)
 
     for name in records.order:
         config, beats, run = records.entries[name]
