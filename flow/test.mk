@@ -1,14 +1,15 @@
 # ------------------------------------------------------------------------------
 # test.mk                Checks run on every landing
 # ------------------------------------------------------------------------------
-# make test: the function checks of both levels, the partition flow through
-# placement with its checks, the early sign-off runs and the generators' own
-# tests.  The groups run side by side; each writes build/ci/NAME.result.
+# make test: the function checks of both levels in both revisions, the
+# partition flow through placement with its checks, the early sign-off runs
+# and the generators' own tests.  The groups run side by side; each writes
+# build/ci/NAME.result.
 
 CI_DIR  = build/ci
-CI_JOBS = ci-function-part ci-function-top ci-flow ci-units
+CI_JOBS = ci-function-part ci-function-top ci-flow ci-units ci-function-part-eco ci-function-top-eco
 
-.PHONY: test $(CI_JOBS)
+.PHONY: test ci-eco-rtl $(CI_JOBS)
 
 test:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
@@ -36,6 +37,17 @@ ci-function-part:
 ci-function-top:
 	$(call step,function_top,signoff run signoff/galeras.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff_top)
 
+# The same checks on the ECO revision. Both levels read the one patched copy,
+# which is made once ahead of them.
+ci-eco-rtl:
+	$(call step,eco_rtl,$(MAKE) --no-print-directory eco-rtl)
+
+ci-function-part-eco: ci-eco-rtl
+	$(call step,function_part_eco,signoff run signoff/galeras_part_eco.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff_part_eco)
+
+ci-function-top-eco: ci-eco-rtl
+	$(call step,function_top_eco,signoff run signoff/galeras_eco.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff_top_eco)
+
 # Partition flow through placement, then the early runs of both levels. The
 # top's netlist black-boxes the partition, so it needs no partition views.
 ci-flow:
@@ -48,3 +60,4 @@ ci-flow:
 ci-units:
 	$(call step,memgen,python3 tests/memgen_test.py)
 	$(call step,model,python3 model/galeras_model.py --check)
+	$(call step,model_eco,python3 model/galeras_model.py --check --revision eco)

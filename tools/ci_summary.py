@@ -7,8 +7,9 @@ from pathlib import Path
 
 EXPECTED = [
     "function_part", "function_top",
+    "eco_rtl", "function_part_eco", "function_top_eco",
     "flow_part", "early_part", "synth_top", "early_top",
-    "memgen", "model",
+    "memgen", "model", "model_eco",
 ]
 
 
