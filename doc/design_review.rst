@@ -37,8 +37,9 @@ below.
      - Pass 0 is decoded at the port register and the flag travels with each
        item to the bank, where it clears the forward selects. The base reads
        only the parity and lists the unread pass bits.
-     - ECO-revision run with width-1 and width-2 tiles of height 32 over banks that
-       hold a previous tile's sums (not written yet).
+     - ECO-revision bench run ``shapes`` (width-1 and width-2 tiles of height 32
+       without the clear over a 32 x 32 tile's sums), which fails on a partition
+       that decodes pass 0 at the bank (run 012).
    * - R2
      - Serious
      - A second tile loaded into the same tile buffer, or a kernel set
@@ -54,7 +55,8 @@ below.
      - Every start clears the banks while CLEAR_ON_START is set, its reset
        value. The clear is counted in the cycle limit.
      - Bench run ``back_to_back`` (pin tiles with no AHB access between them), in
-       both revisions.
+       both revisions. In the ECO revision the pin tiles without the clear each
+       give their own sums.
    * - R4
      - Minor
      - 31 x 31 kernel, row group 7. Row 62 was never loaded, and a four-state

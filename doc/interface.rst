@@ -214,9 +214,23 @@ first. An AHB request whose copy the idle core has already taken is started in
 the next cycles, ahead of a pin request sampled after that copy.
 
 Each tile starts with the clear of every accumulator bank when CTRL.CLEAR_ON_START
-is 1 (its reset value). With the bit cleared the banks are not cleared, and the
-first update of each accumulator must not read the previous contents, which is
-provided only in the revision with the first-update change.
+is 1 (its reset value). With the bit cleared the banks are not cleared. The
+outcome then depends on the revision, as given in the table below.
+
+========  =============================  ======================================
+Revision  CLEAR_ON_START = 1             CLEAR_ON_START = 0
+========  =============================  ======================================
+base      each tile gives its own sums   each tile adds its sums to those left
+                                         in the banks by the previous tile
+ECO       each tile gives its own sums,  each tile with K of 1 or more gives its
+          in the time of the base        own sums, and starts its passes
+          revision                       without waiting for the clear
+========  =============================  ======================================
+
+The ECO revision's software therefore writes CTRL with CLEAR_ON_START 0 before
+its first tile, and again after every fabric reset, which sets the bit to 1. A
+tile with K = 0 and the bit cleared stores the requantized bank contents in
+both revisions.
 
 
 6. AHB-Lite slave
@@ -307,7 +321,8 @@ Item                   Core reset alone (``rst_n``)               Fabric reset a
 running tile           abandoned, no ``done``, no further store   completes with the configuration it
                        beats                                      started with
 accumulator banks      contents kept, cleared by the next start   not affected
-                       (when CLEAR_ON_START is 1)
+                       (when CLEAR_ON_START is 1), and not read
+                       by the next tile in the ECO revision
 tile buffers and       contents kept                              not affected
 kernel stores
 load port              ``ld_ready`` 0, the burst in progress is   not affected
@@ -379,6 +394,9 @@ AHB access in the first cycle after     completed once, with ``hreadyout`` low i
 ``hresetn`` rises                       until the synchronized reset has ended
 two updates of one accumulator in       the later update adds to the sum of the earlier one, so
 flight                                  the result is as if they ran in sequence
+first update of an accumulator in a     ECO revision: the update writes its partial sum alone,
+tile and an earlier write to its word   whatever the bank holds or the forward registers carry,
+                                        including the last zero writes of a clear
 clear or drain against updates          ordered by the sequencer, with the last zero writes
                                         forwarded to the first updates and the drain started
                                         after the last write
@@ -411,7 +429,7 @@ wgt_lane        in     2      clk     lane 0 to 3
 wgt_parity      in     1      clk     weight set of the lane, the parity of its pass
 wgt_data        in     64     clk     byte c is the weight of tap column 8s + c
 seq_valid       in     2      clk     bit k: a column item for slot k
-seq_pass        in     12     clk     [6k+5:6k]: pass number 0 to 63 of slot k
+seq_pass        in     12     clk     [6k+5:6k]: pass number 0 to 63 of slot k, even in slot 0
 seq_row         in     12     clk     [6k+5:6k]: pass row p of slot k, 0 to H + 2
 seq_col         in     10     clk     [5k+4:5k]: output column x of slot k, 0 to W - 1
 seq_lanes       in     8      clk     [4k+3:4k]: lane r takes the item of slot k if bit r is set
@@ -437,7 +455,9 @@ these bits, so bit r is set only when 0 <= p - r < H and 4g + r < K. The partial
 sum of lane r is the signed sum of its eight products with weight set
 ``seq_pass[0]`` and belongs to output row y = p - r and column x. It is added to
 the accumulator at bank y mod 4, word 16 (y div 4) + (x div 2), half x mod 2. The
-top never sends two items to one bank in one cycle.
+top never sends two items to one bank in one cycle. In the ECO revision the
+partial sum of lane 0 for an item of slot 0 with ``seq_pass[5:0]`` = 0 is
+written without the accumulator's old value.
 
 ``seq_clear`` starts 128 cycles of zero writes to words 0 to 127 of all four
 banks. ``drn_valid`` reads the word at ``drn_addr``, and ``drn_rvalid`` is high
@@ -480,4 +500,6 @@ last item sampled at e              first drain request sampled at e + 9 or
 Seen from the top, a drain request driven by a top flop after edge T is
 answered in time for a top flop to capture it at edge T + 6. In the base
 revision only bit 0 of each slot's pass number is read, and only bits 4 to 0 of
-each pass row, because output rows are taken modulo 32.
+each pass row, because output rows are taken modulo 32. The ECO revision also
+reads bits 5 to 0 of slot 0's pass number, where pass 0 always runs, so bits 11
+to 7 stay unread.

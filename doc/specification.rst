@@ -29,6 +29,13 @@ buffers, four kernel stores, the tile sequencer, the pixel and weight feeds,
 requantization, the load and store ports and the AHB-Lite slave. The ports,
 registers and transfer rules are given in the interface specification.
 
+Two revisions are delivered. They differ only in the partition RTL, and only in
+how a tile starts from the contents of the accumulator banks. In the base
+revision every tile starts from banks cleared by a zero-write pass. In the ECO
+revision, a functional change made after netlist freeze, the first update of
+each accumulator in a tile does not read the bank, so the clear is no longer
+needed (section 3.5).
+
 The main figures of the design are listed in the table below.
 
 ===============================  ==============================================
@@ -73,8 +80,8 @@ K         G    S    Passes
 
 Pass n always uses slot n mod 2 (section 2.3). The pass number travels to the
 partitions in 6 bits. The base revision reads only its lowest bit (the parity,
-which selects the weight set), and the first-update change decodes pass 0 from
-it.
+which selects the weight set), and the ECO revision also decodes pass 0 from
+the pass number of slot 0.
 
 
 2.2 Pass rows and the lane stagger
@@ -263,6 +270,53 @@ last item has been sampled at the port. A drain needs no forwarding and is never
 forwarded to.
 
 
+3.5 First update in the ECO revision
+------------------------------------
+
+In the ECO revision the first update of each accumulator in a tile writes its
+partial sum without the read data. For every K of 1 or more that update is the
+one of lane 0 in pass 0. Lane r meets output row y at pass row y + r, so lane 0
+reaches every row first, pass 0 covers every column of the tile, and lane 0 is
+never masked in pass 0 because kernel row 0 always exists.
+
+Pass 0 always runs in slot 0, so the ``seq_`` port register decodes it from the
+six bits of the slot-0 pass number. The flag then travels with each item as one
+more bit of every pipeline stage. A lane other than lane 0 never sets it, and
+lane 0 clears it for an item taken from slot 1. In an overlap row lane 0 already
+serves the next pass from slot 1 while slot 0 may still carry pass 0. The flag
+registers are listed in the table below.
+
+=================  ============================================  =====
+Stage              Registers                                     Count
+=================  ============================================  =====
+port register      ``seq_first_q`` (slot 0 carries pass 0)       1
+lane 0             ``select_first``, ``product_first``,          4
+                   ``reduce_first``, ``result_first``
+crossbar           ``bank_first``, one for each bank             4
+bank (4)           ``input_first``, ``access_first``,            12
+                   ``data_first``
+total                                                            21
+=================  ============================================  =====
+
+In the read-data stage of the bank the flag clears all four forward selects
+before they are registered. The one-hot forward mux of the add stage then gives
+zero, and the adder writes the sign-extended partial sum. The logic of the add
+cycle is the same as in the base revision. A later update of the same
+accumulator, at any distance, takes this sum from a forward register or from the
+macro as in section 3.3. The read of the flagged update still takes place, and
+its data is not used.
+
+The flag is carried with the item and not decoded at the bank from the pass
+number at the port, because that number belongs to the item now at the port,
+while the item at the bank was sampled up to 10 edges earlier. A width-1 tile
+of height 32 has its first item of pass 1 at the port four edges after lane 0's
+last item of pass 0 (design review R1).
+
+The change adds 21 flops and 20 generic two-input gates and inverters to a
+partition, counted on the netlists of both revisions before technology mapping
+(run 012).
+
+
 4. Top
 ======
 
@@ -345,6 +399,33 @@ A tile runs the steps below, in this order.
    groups besides the beat on the port.
 6. ``done`` is given (pin start) or STATUS.BUSY is cleared (AHB start) once the
    last beat has been accepted.
+
+The top is the same in both revisions, and so is the clear command. Each
+revision has its own tile-start sequence in the NPU software, as given in the
+table below.
+
+========  ===============================================  =====================
+Revision  Tile-start sequence                              Bank value at the
+                                                           first update
+========  ===============================================  =====================
+base      CLEAR_ON_START left at 1, its reset value, so    zero, written by the
+          every start runs the clear                       clear
+ECO       CLEAR_ON_START written to 0 once, together with  not read
+          KSET, before the first tile and again after
+          each fabric reset
+========  ===============================================  =====================
+
+In the ECO revision with CLEAR_ON_START left at 1 the clear still runs, exactly
+as in the base revision. The tile then takes as long as in the base revision,
+and its results are those of the same tile without the clear for every K of 1
+or more. The only difference that remains is in the accumulators outside the H
+x W area of the tile, which the clear sets to zero and a tile without the clear
+leaves as they were. A later tile can show them only with K = 0 and the clear
+off.
+
+With the clear off, a tile with K = 0 runs no pass, so in both revisions it
+stores the requantized contents that the banks hold. After a core reset that
+cut a tile these are partial sums, which the model takes as unknown.
 
 
 4.4 Requantization
@@ -749,6 +830,31 @@ weights, so widths of 9 and 10 would need a packed kernel layout, and widths of 
 and 7 would need 6 and 5 strips for a 31 x 31 kernel. The testbench prints
 ``FIGURE tile31_cycles N`` for this case, and the limit is 34,500.
 
+In the ECO revision the tile starts without the clear (section 4.3). The passes
+and the drain do not change, and the count is derived in the table below.
+
+==============================================  ==========
+Step                                            Cycles
+==============================================  ==========
+Clear                                           0
+32 overlapped passes, (35 + 31 x 32) rows of    32,864
+32 columns
+Drain, 512 words a channel, one every other     1,024
+cycle
+Pipeline fill, pass changes and store           69
+handshakes, as measured
+Start to done                                   33,957
+==============================================  ==========
+
+The workload run of the ECO revision's testbench measured 33,957 cycles (run
+012), 543 under the limit and 119 fewer than the base revision. The first item
+no longer waits for the clear but for the first weights and pixel rows, which
+are otherwise fetched during the clear, so fill, pass changes and handshakes
+take 69 cycles against 60. With CLEAR_ON_START left at 1 the same run measured
+34,076 cycles, as in the base revision. That testbench prints the count without
+the clear as ``FIGURE tile31_cycles N`` and the count with it as ``FIGURE
+tile31_clear_cycles N``, and the limit of 34,500 applies to both.
+
 
 8.2 Partition port budget
 -------------------------
@@ -883,10 +989,34 @@ On the current RTL all twelve runs pass in about 1.1 s of simulation, and the
 workload run prints ``FIGURE tile31_cycles 34076``. In the ``config_race`` run
 eight tiles used the old set and eight the new one.
 
-The following are not written yet: the run of the ECO revision with width-1 and
-width-2 tiles of height 32 over banks that hold a previous tile's sums (R1), the
-scan shift simulation through every chain, and the four-state reset simulation
-with a 7 x 7 and a 13 x 13 tile (R4).
+The following are not written yet: the scan shift simulation through every
+chain, and the four-state reset simulation with a 7 x 7 and a 13 x 13 tile (R4).
+
+The ECO revision's testbench is the base testbench with a patch, run on the
+patched partition RTL. It reads results that the model writes for the ECO
+revision, in which the first update of each accumulator in a tile starts from
+zero, so every tile without the clear expects its own sums alone. The runs
+that the patch extends are listed in the table below.
+
+==============  ==========================================================  ========
+Run             Added in the ECO revision                                   Findings
+==============  ==========================================================  ========
+workload        the 31 x 31 tile with the clear, which prints               R9
+                ``tile31_clear_cycles``, then again without it over the
+                sums of the first, which prints ``tile31_cycles``
+shapes          a 32 x 32 tile, then tiles of width 1 (K = 13) and width    R1
+                2 (K = 9) at height 32 without the clear over its sums
+back_to_back    the existing pin tiles without the clear and with no AHB    R3
+                access between them, each expecting its own sums
+core_reset      core reset in pass row 6 of pass 0 of a tile without the    R6
+                clear, then the same tile again
+==============  ==========================================================  ========
+
+On the patched RTL all twelve runs pass, and the workload run prints
+``FIGURE tile31_clear_cycles 34076`` and ``FIGURE tile31_cycles 33957`` (run
+012). The same testbench fails five runs on the base revision's RTL, and fails
+both narrow tiles of ``shapes`` on a partition that decodes pass 0 at the bank
+from the pass number at the port (run 012).
 
 
 10. RTL freeze
@@ -931,3 +1061,12 @@ sees the reset           drives, so from a random or all-ones start they
                          judged state that no reset had reached. No logic
                          changes (record 011).
 =======================  ====================================================
+
+The ECO revision (section 3.5) leaves ``rtl/`` and the testbench as frozen, so
+the base revision still builds from them. Its changes to the partition RTL and
+to the testbench are patches in ``eco/``. ``make eco-rtl`` applies them to a
+copy in ``build/eco``, and ``make eco-synth`` runs the partition's own
+synthesis on the patched copy. The layout change is a script on the base
+revision's routed partition, with the floorplan, macros, pins, power grid and
+clock tree frozen, and at most 2% of the partition's cells moved. The top's RTL
+and layout do not change.
