@@ -79,8 +79,9 @@ below.
        next start over early pass-0 sums.
      - The synchronized reset is ORed into the enable of every clock gate in
        front of flops with a reset.
-     - Bench run ``core_reset`` (reset mid-clear, then a width-1 tile), and
-       gate-level runs from random starts.
+     - Bench run ``core_reset`` (reset mid-clear, then a width-1 tile, and in
+       the ECO revision a reset in the first pass of a tile without the
+       clear), and gate-level runs from random starts.
    * - R7
      - Minor
      - ``start`` pulsed in the first cycle after ``rst_n`` rises. The

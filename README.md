@@ -30,6 +30,7 @@ run 011 (build B), after extraction, as the sign-off runs report them.
 | Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | partition +43.5 ps, top +16.8 ps | 010, 011 |
 | Hold, every corner | slack >= 0 | partition +5.2 ps (FF), top -6.1 ps (SS), one load-port input | 010, 011 |
 | 31x31 four-channel tile | at most 34,500 cycles | 34,076 | bench `+test=workload` |
+| 31x31 tile, ECO revision without the clear | at most 34,500 cycles | 33,957 | 012 |
 | Partition outline | 1.5:1 at 48% | 151.2 x 101.52 um, 46.9% | 010 |
 | Cells, all levels | about 120,000 | 137,777 | 011 |
 | Routing | no violations | partition 0, top 0 | 010, 011 |
@@ -51,6 +52,10 @@ targets' clock figures read from register pins only.
 
 Open:
 
+- ECO revision (first update written without the read data, so the tile
+  start needs no clear): RTL and testbench patches, synthesis and the
+  function checks of both levels are done (run 012). The layout change on
+  the routed partition and the rest of both ECO sign-off runs are not.
 - Top hold: `ld_data[10]` to `u_load_port.write_data[10]` misses by 6.1 ps
   after the ECO's full re-route (pending row). An incremental ECO that
   routes only the touched nets was tried and did not finish in run 011.
@@ -70,13 +75,16 @@ KLayout and Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks (CI): lock, design, bench, coverage and mutants at both levels, the partition flow through placement with its checks, early sign-off runs of both levels, generator tests |
+| `make test` | The landing checks (CI): lock, design, bench, coverage and mutants at both levels in both revisions, the partition flow through placement with its checks, early sign-off runs of both levels, generator tests |
 | `make place` | Partition from RTL to detailed placement (`build/galeras_part/3_place.odb`) |
 | `make views` | Partition abstract LEF and Liberty for SS, TT and FF |
 | `make LEVEL=galeras place` | Top from RTL to detailed placement, reading the partition views |
 | `make LEVEL=galeras finish` | Top through clock tree, routing, the hold ECO on the routed database (`flow/top/eco.tcl`) and extraction |
 | `make signoff` | Both levels to GDS, both sign-off runs, then the project's checks (`make checks`) |
 | `signoff run signoff/galeras_part.toml` | Sign-off of the partition (then `signoff/galeras.toml` for the top) |
+| `make eco-rtl` | The ECO revision's RTL and testbench: the patches in `eco/` applied to a copy in `build/eco/` |
+| `make eco-synth` | Synthesis of the ECO revision's partition (`build/eco/galeras_part/synth.v`) |
+| `signoff run signoff/galeras_part_eco.toml` | Sign-off of the ECO revision (then `signoff/galeras_eco.toml`) |
 
 Every stage saves a database under `build/LEVEL/` and reruns only when the
 content of its inputs changes. `THREADS` (default 4) pins the thread count.
@@ -86,6 +94,7 @@ content of its inputs changes. `THREADS` (default 4) pins the thread count.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | Patches of the partition RTL and the testbench for the ECO revision |
 | `tb/`, `tests/` | Testbench, generated cases (`tests/cases/`), tests of the project's scripts |
 | `model/` | Reference model and the case generator |
 | `models/`, `views/`, `tools/memgen.py` | Memory models and the two-port bank's LEF and Liberty, all generated |
