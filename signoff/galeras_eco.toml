@@ -23,6 +23,12 @@ start  = "build/galeras/final.odb"
 keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the top's logic and floorplan do not change in the ECO revision"
 
+# The locked goal holds the tile without the clear (bench_tile31_cycles). The
+# same limit holds the tile with CLEAR_ON_START left at 1.
+[[goal]]
+figure = "bench_tile31_clear_cycles"
+max    = 34500
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
