@@ -276,13 +276,13 @@ forwarded to.
 In the ECO revision the first update of each accumulator in a tile writes its
 partial sum without the read data. For every K of 1 or more that update is the
 one of lane 0 in pass 0. Lane r meets output row y at pass row y + r, so lane 0
-reaches every row first, pass 0 covers every column of the tile, and lane 0 is
+reaches every row first. Pass 0 covers every column of the tile, and lane 0 is
 never masked in pass 0 because kernel row 0 always exists.
 
 Pass 0 always runs in slot 0, so the ``seq_`` port register decodes it from the
 six bits of the slot-0 pass number. The flag then travels with each item as one
-more bit of every pipeline stage. A lane other than lane 0 never sets it, and
-lane 0 clears it for an item taken from slot 1. In an overlap row lane 0 already
+more bit of every pipeline stage. Lanes 1 to 3 never set the flag, and lane 0
+clears it for an item taken from slot 1. In an overlap row lane 0 already
 serves the next pass from slot 1 while slot 0 may still carry pass 0. The flag
 registers are listed in the table below.
 
