@@ -31,6 +31,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 010  galeras_part, fixes, sign-off       sign-off       +43.5     0         +5.2       0         0    4,740
 011  galeras, rtl, gatesim, hold ECO     sign-off       +16.8     0         -6.1       0         0    4,488
 012  flat timing against the levels      sign-off       +16.8     0         -6.1       n/a       n/a  n/a
+013  galeras_part, ECO revision RTL      synthesis      n/a       n/a       n/a        n/a       n/a  4,143
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -55,3 +56,4 @@ The records below give the tool lines, the cause and the fix of each run.
    010-partition-second-pass
    011-top-second-pass
    012-flat-timing
+   013-eco-rtl
