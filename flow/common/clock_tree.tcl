@@ -13,7 +13,7 @@ proc tree_master {name} {
 
 proc is_tree_buffer {inst} {
     set name [[$inst getMaster] getName]
-    return [expr {[string match {BUF*} $name] || [string match {INV*} $name]}]
+    return [expr {[string match {BUF*} $name] || [string match {INV*} $name] || [string match {CKINV*} $name]}]
 }
 
 proc output_net {inst} {
@@ -50,7 +50,9 @@ proc inst_point {inst} {
 }
 
 # Buffers below the net given, through buffers only, split into leaves (a
-# buffer that drives anything but buffers) and the levels above them.
+# buffer that drives anything but buffers) and the levels above them. The
+# builder's dummy loads (clkload*, a buffer or inverter with no output net)
+# count with the levels above, so they go when those are rebuilt.
 proc tree_buffers {net} {
     set leaves {}
     set upper {}
@@ -61,6 +63,7 @@ proc tree_buffers {net} {
         }
         set below [output_net $inst]
         if {$below eq "NULL"} {
+            lappend upper $inst
             continue
         }
         set leaf 0
