@@ -77,7 +77,8 @@ set fabric_edge [at_mean_arrival hclk]
 # The clock tree stage repairs input hold with ::port_hold_margin (ps) more
 # than the budget, because routing moves each port register's clock away
 # from the mean arrival that the budget counts from (run 011 lost up to 35
-# ps there). Sign-off never sets it, so it reads the budget itself.
+# ps there, and a margin of 30 ps cost 37 ps of setup on st_ready). Sign-off
+# never sets it, so it reads the budget itself.
 set input_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
 
 # Load and store ports

@@ -44,7 +44,7 @@ export SCAN_GROUPS             = clk:48-56 hclk:57
 # placed views to its routed ones, and input ports get the port margin on top
 # (constraints/galeras.sdc).
 export HOLD_MARGIN_PS          = 15
-export PORT_HOLD_MARGIN_PS     = 30
+export PORT_HOLD_MARGIN_PS     = 10
 export ECO_HOLD_MARGIN_PS      = 10
 
 # GDS: the kit's SRAMs have no layout and stay black boxes

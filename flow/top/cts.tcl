@@ -175,6 +175,10 @@ unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30 -verbose
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 
+# Hold buffers on an input that fans out to early and late registers take
+# setup from the early ones, so setup is repaired once more.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -verbose
+
 detailed_placement
 check_placement
 unset ::port_hold_margin
