@@ -17,7 +17,7 @@ export THREADS SIGNOFF_MODE VT
 OPENROAD        = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth floorplan place cts route final views signoff-part ci FORCE
+.PHONY: synth floorplan place cts route final views eco-test signoff-part ci FORCE
 FORCE:
 
 # ------------------------------------------------------------------------------
@@ -227,6 +227,12 @@ $(P)/views/galeras_part.spef: $(P)/final.spef
 $(P)/views/galeras_part.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Incremental ECO on a copy of the routed partition. final.odb is read only.
+eco-test: $(P)/eco_test.odb
+$(P)/eco_test.odb: $(P)/final.odb $(P)/final.spef flow/part/eco_test.tcl flow/common/eco_route.tcl $(TIMING_INPUTS)
+	$(call run,$(P)/logs/eco_test.log,$(OPENROAD) flow/part/eco_test.tcl)
+	@grep -E "^ECO:" $(P)/logs/eco_test.log
 
 # Sign-off of the partition, every check
 signoff-part: $(P)/final.gds $(FINAL_FILES)

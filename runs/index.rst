@@ -30,6 +30,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 009  galeras, route and sign-off        sign-off       +42.3     0         -18.1      0         0    4,464
 010  galeras_part, fixes, sign-off       sign-off       +43.5     0         +5.2       0         0    4,740
 011  galeras, rtl, gatesim, hold ECO     sign-off       +16.8     0         -6.1       0         0    4,488
+012  galeras_part, incremental ECO       ECO route      +43.3     0         +4.9       n/a       0    n/a
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -53,3 +54,4 @@ The records below give the tool lines, the cause and the fix of each run.
    009-top-route-signoff
    010-partition-second-pass
    011-top-second-pass
+   012-partition-eco-route

@@ -111,14 +111,14 @@ puts "ECO test: flops on [$leaf getName] behind [$reference getName]"
 # ------------------------------------------------------------------------------
 # Legalize and route
 # ------------------------------------------------------------------------------
-set result [eco_finish $snapshot $reports/eco_test_drc.rpt -droute_end_iter 20]
+set result [eco_finish $snapshot $reports/eco_test_drc.rpt -droute_end_iter 10]
 write_db $build_dir/eco_test.odb
 
 # ------------------------------------------------------------------------------
 # After
 # ------------------------------------------------------------------------------
-# The wires are compared again once extracted, because extraction was
-# suspected of dropping the router's patches.
+# The wires are compared again once extracted, because extraction rewrites
+# the wire encoding of almost every net.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/eco_test.spef
 set changed [lmap name [dict get $result changed] {$block findNet $name}]
