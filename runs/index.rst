@@ -26,12 +26,13 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 005  galeras, top's own logic            placement      +46.9     0         +36.2      n/a       n/a  3,549
 006  galeras mutants                     RTL            n/a       n/a       n/a        n/a       n/a  n/a
 007  galeras_part, tree with cut leaves  global route   +24.8     0         +9.3       0         n/a  n/a
-008  galeras_part, route and sign-off   sign-off       +56.8     0         +4.0       0         2    4,674
-009  galeras, route and sign-off        sign-off       +42.3     0         -18.1      0         0    4,464
+008  galeras_part, route and sign-off    sign-off       +56.8     0         +4.0       0         2    4,674
+009  galeras, route and sign-off         sign-off       +42.3     0         -18.1      0         0    4,464
 010  galeras_part, fixes, sign-off       sign-off       +43.5     0         +5.2       0         0    4,740
 011  galeras, rtl, gatesim, hold ECO     sign-off       +16.8     0         -6.1       0         0    4,488
 012  flat timing against the levels      sign-off       +16.8     0         -6.1       n/a       n/a  n/a
 013  galeras_part, ECO revision RTL      synthesis      n/a       n/a       n/a        n/a       n/a  4,143
+014  galeras_part, incremental ECO       ECO route      +43.3     0         +4.9       n/a       0    n/a
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -57,3 +58,4 @@ The records below give the tool lines, the cause and the fix of each run.
    011-top-second-pass
    012-flat-timing
    013-eco-rtl
+   014-partition-eco-route
