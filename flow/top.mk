@@ -169,9 +169,11 @@ $(T)/5_route.odb: $(T)/5_route.digest
 	@grep -E "Total wire length|Number of violations" $(T)/logs/5_2_route.log | tail -n 2
 
 # Hold ECO on the routed database
-$(T)/5_3_eco.digest: $(T)/5_route.odb flow/top/eco.tcl flow/top/routing_view.tcl $(TOP_TIMING_INPUTS) FORCE
+$(T)/5_3_eco.digest: $(T)/5_route.odb flow/top/extract.tcl flow/top/eco.tcl flow/top/routing_view.tcl \
+                     flow/common/eco_route.tcl $(TOP_TIMING_INPUTS) FORCE
 	$(call digest,$(SIGNOFF_MODE) $(ECO_HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(T)/5_3_eco.odb: $(T)/5_3_eco.digest
+	$(call run,$(T)/logs/5_3_extract.log,$(OPENROAD) flow/top/extract.tcl)
 	$(call run,$(T)/logs/5_3_eco.log,$(OPENROAD) flow/top/eco.tcl)
 	@cat $(T)/reports/5_3_eco_before.txt | grep -E "^(Before|worst|tns)"
 	@cat $(T)/reports/5_3_eco_after.txt | grep -E "^(After|worst|tns)"

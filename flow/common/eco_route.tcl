@@ -8,7 +8,7 @@
 # Usage, with the routing layers and adjustments of the flow already set:
 #   set snapshot [eco_begin]
 #   (insert_buffer, repair_timing or odb edits)
-#   eco_finish $snapshot $drc_report
+#   eco_finish $snapshot $drc_report {commands run before detailed_route}
 
 proc eco_seconds {start} {
     format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]
@@ -61,9 +61,29 @@ proc eco_snapshot {} {
     return [dict create pins $pins wires $wires places $places]
 }
 
+# The fillers come out at the start, so that edits which legalize as they
+# go (repair_timing) find free sites, and every other cell is LOCKED until
+# the new cells are legalized.
 proc eco_begin {} {
     set start [clock milliseconds]
     set snapshot [eco_snapshot]
+    set fillers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[eco_is_filler $inst]} {
+            lappend fillers [list [$inst getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+        }
+    }
+    dict set snapshot fillers $fillers
+    remove_fillers
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [$inst getName]
+        }
+    }
+    dict set snapshot locked $locked
     global_route -start_incremental
     puts "ECO: snapshot and incremental global route opened in [eco_seconds $start] s"
     return $snapshot
@@ -124,26 +144,14 @@ proc eco_legalize {snapshot} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
 
-    set fillers {}
-    foreach inst [$block getInsts] {
-        if {[eco_is_filler $inst]} {
-            lappend fillers [list [$inst getName] [[$inst getMaster] getName] \
-                {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-        }
-    }
-    remove_fillers
-
+    set fillers [dict get $snapshot fillers]
     set new_cells [eco_new_cells $snapshot]
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    foreach name [dict get $snapshot locked] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
 
     set boxes {}
@@ -288,7 +296,7 @@ proc eco_covered_nets {new_cells skip} {
 # The CTS trunks carry a non-default rule, and the router reroutes such nets
 # in its first pass even without guides, against the rails (102 M1 and M2
 # spacing markers on the partition). Their rule is detached while it runs.
-proc eco_finish {snapshot drc_report args} {
+proc eco_finish {snapshot drc_report before_route args} {
     set block [ord::get_db_block]
     set new_cells [eco_legalize $snapshot]
 
@@ -318,6 +326,7 @@ proc eco_finish {snapshot drc_report args} {
     puts "ECO: [llength $changed] nets to route ([llength $covered] under new cells),\
           [expr {[llength $trunks] / 3}] trunk rules detached, [eco_seconds $start] s"
 
+    uplevel #0 $before_route
     set start [clock milliseconds]
     detailed_route -output_drc $drc_report -verbose 1 {*}$args
     puts "ECO: detailed route in [eco_seconds $start] s"

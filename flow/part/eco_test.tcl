@@ -111,7 +111,7 @@ puts "ECO test: flops on [$leaf getName] behind [$reference getName]"
 # ------------------------------------------------------------------------------
 # Legalize and route
 # ------------------------------------------------------------------------------
-set result [eco_finish $snapshot $reports/eco_test_drc.rpt -droute_end_iter 10]
+set result [eco_finish $snapshot $reports/eco_test_drc.rpt {} -droute_end_iter 10]
 write_db $build_dir/eco_test.odb
 
 # ------------------------------------------------------------------------------
