@@ -198,8 +198,19 @@ $(P)/5_route.odb: $(P)/5_route.digest
 	$(call run,$(P)/logs/5_2_detail_route.log,$(OPENROAD) flow/part/detail_route.tcl)
 	@grep -E "Number of violations|Total wire length" $(P)/logs/5_2_detail_route.log | tail -n 2
 
+# Hold ECO on the routed database, on parasitics extracted in a session of
+# their own
+export ECO_HOLD_MARGIN_PS = 5
+$(P)/5_3_hold.digest: $(P)/5_route.odb flow/part/extract.tcl flow/part/hold_eco.tcl flow/common/eco_route.tcl \
+                      $(TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE) $(ECO_HOLD_MARGIN_PS) $(ROUTING_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+$(P)/5_3_hold.odb: $(P)/5_3_hold.digest
+	$(call run,$(P)/logs/5_3_extract.log,$(OPENROAD) flow/part/extract.tcl)
+	$(call run,$(P)/logs/5_3_hold.log,$(OPENROAD) flow/part/hold_eco.tcl)
+	@grep -E "^ECO:" $(P)/logs/5_3_hold.log
+
 # Final database, netlist, parasitics and layout
-$(P)/final.digest: $(P)/5_route.odb flow/part/finish.tcl $(TIMING_INPUTS) FORCE
+$(P)/final.digest: $(P)/5_3_hold.odb flow/part/finish.tcl $(TIMING_INPUTS) FORCE
 	$(call digest,$(FILL_CELLS))
 $(FINAL_FILES) &: $(P)/final.digest
 	$(call run,$(P)/logs/6_finish.log,$(OPENROAD) flow/part/finish.tcl)

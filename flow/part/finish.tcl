@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common/load.tcl
-load_stage $build_dir/5_route.odb {SS TT FF}
+load_stage $build_dir/5_3_hold.odb {SS TT FF}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 

@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------------------
+# hold_eco.tcl           Last hold misses on the routed partition
+# ------------------------------------------------------------------------------
+# Hold is repaired at the tree on placement estimates, and a few scan paths
+# between branches of the tree can end a fraction of a picosecond short on
+# extracted wires. Such misses get hold buffers here, and only the nets that
+# they change are routed again (flow/common/eco_route.tcl).
+
+source flow/common/load.tcl
+source flow/common/eco_route.tcl
+set ::clock_tree_built 1
+set eco_corners {SS FF}
+load_stage $build_dir/5_route.odb $eco_corners
+
+set reports $build_dir/reports
+set block   [ord::get_db_block]
+set test_controls [get_ports {scan_en test_mode}]
+
+proc read_parasitics {spef} {
+    foreach corner $::eco_corners {
+        read_spef -corner $corner $spef
+    }
+    read_sdc $::sdc_file
+}
+
+proc slack_report {file title} {
+    sta::redirect_file_begin $file
+    puts "$title, mode $::SIGNOFF_MODE, corners $::eco_corners"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1
+    sta::redirect_file_end
+    puts [exec grep -E "^(Before|After|worst|tns)" $file]
+}
+
+read_parasitics $build_dir/5_route.spef
+slack_report $reports/5_3_hold_before.txt "Before the hold ECO"
+
+# A routed database that already holds goes on unchanged
+unset_case_analysis $test_controls
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
+if {$worst_hold >= $::env(ECO_HOLD_MARGIN_PS)} {
+    puts [format "ECO: worst hold slack %.1f ps with the test controls free, no repair" $worst_hold]
+    write_db $build_dir/5_3_hold.odb
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Hold repair and incremental route
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set snapshot [eco_begin]
+
+set cells_before [llength [$block getInsts]]
+unset_case_analysis $test_controls
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 10 \
+    -max_buffer_percent 1 -verbose
+set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "ECO: $added hold buffers"
+
+set result [eco_finish $snapshot $reports/5_3_hold_drc.rpt {} -droute_end_iter 64]
+if {[dict get $result open]} {
+    error "ECO route left [dict get $result open] nets open"
+}
+write_db $build_dir/5_3_hold.odb
