@@ -852,6 +852,52 @@ must not change it while the core may be copying it. The partition's port flops
 and its reset flop run on the free clock.
 
 
+6.6 Clock trees
+---------------
+
+Both levels keep the tree builder's leaves, clusters of at most 30 register
+clock pins on a ``BUFx12``, and cut every leaf wider than 30 um into parts of
+their own, because a leaf of 81 um saw 66 ps of slew at TT against the 60 ps
+limit. Everything above the leaves is rebuilt by the flow from the positions
+of the leaves, so that each clock path is as short as the floorplan allows.
+
+In the partition the clock pin sits in the middle of the south edge. It
+drives one ``BUFx24``, which feeds the nine clock gates and a head buffer of
+the free registers. Each gate drives a ``BUFx24`` at its own place. The
+datapath gate's leaves are grouped twelve at a time by location, and each
+group is driven by a ``BUFx24`` at its centre, so a datapath register sits
+four buffers and the gate after the pin, where the builder's halving tree
+had seven.
+
+In the top the clock pin is on the south edge over the channel. It drives a
+``BUFx24`` root and the partitions' branch, a ``BUFx12`` at the middle of the
+spine with one ``BUFx12`` driver just outside each partition's clock pin.
+From the root a trunk of ``BUFx24`` repeaters, one every 75 um, runs up the
+channel to the middle of the spine. There the free registers' head buffer
+drives four ``BUFx24`` drivers, each over groups of twelve leaves, and the
+clock gates are fed through drivers of four gates each. ``hclk`` is built
+the same way from its own pin. The SRAM clock pins hang on the register
+leaf nearest to each pin, since the SRAM views have no internal clock
+latency.
+
+Each branch, the free registers or one clock gate, is padded at its head
+with ``BUFx12`` cells until its mean register arrival at SS lies within
+12 ps of the latest branch. At the top the floor is the arrival at the
+partitions' registers, which is the arrival at their clock pins plus the
+internal insertion delay of the partition's Liberty.
+
+The targets are a register skew of 5% of the core period (47.2 ps), the
+allowance that sign-off gives the port registers, and an insertion delay of
+300 ps at most. The 5% early and late derates cost about a tenth of the
+clock latency that a launch and a capture do not share, and a path between
+the top and a partition shares only the clock pin, so 300 ps keeps that cost
+near the 28 ps setup margin. The top cannot meet the insertion target: its
+registers must meet the partitions' registers, which lie about 230 ps (the
+partition's mean internal latency at SS) after a partition clock pin that
+the branch reaches some 140 to 230 ps after the top's clock pin. The
+results are given in runs 015 and 016.
+
+
 7. Power
 ========
 

@@ -14,15 +14,15 @@ galeras,synth_cells,26234
 galeras,timed_endpoints,22594
 galeras,wire_length_um,340564
 galeras_part,bench_tile31_cycles,34076
-galeras_part,cell_area_um2,4739.68
+galeras_part,cell_area_um2,4785.67
 galeras_part,core_area_um2,14808.6
 galeras_part,die_area_um2,15349.8
 galeras_part,excepted_endpoints,0
 galeras_part,exceptions,2
-galeras_part,hold_slack_ns,0.005188
+galeras_part,hold_slack_ns,0.005374
 galeras_part,period_ns,0.943
-galeras_part,power_mw,41.2385
-galeras_part,setup_slack_ns,0.043471
+galeras_part,power_mw,41.3309
+galeras_part,setup_slack_ns,0.041251
 galeras_part,synth_cells,30518
 galeras_part,timed_endpoints,21344
-galeras_part,wire_length_um,183811
+galeras_part,wire_length_um,183895
