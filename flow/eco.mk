@@ -9,7 +9,7 @@ ECO_PATCHES = eco/galeras_part.patch eco/galeras_tb.patch
 # simulation model
 ECO_PART_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/galeras_part_eco.json"))["files"] if not f.startswith("models/")))' 2>/dev/null)
 
-.PHONY: eco-rtl eco-synth
+.PHONY: eco-rtl eco-synth eco-part eco-views
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -37,3 +37,73 @@ eco-synth: $(ECO_DIR)/patched
 	@test -n "$(ECO_PART_RTL)" || { echo "eco-synth: no RTL list in designs/galeras_part_eco.json"; exit 1; }
 	@$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=$(THREADS) \
 	    BUILD_DIR=$(ECO_DIR)/galeras_part RTL_FILES="$(ECO_PART_RTL)" $(ECO_DIR)/galeras_part/synth.v
+
+# ------------------------------------------------------------------------------
+# Physical ECO of the partition
+# ------------------------------------------------------------------------------
+# The routed base partition is edited in place: new flops and gates, placed
+# into fill gaps beside their logic, and only the touched nets routed again.
+# The last stages are the base's own finish, stream and view steps run on
+# the ECO build folder.
+ifeq ($(LEVEL),galeras_part)
+
+ECO_PART  = $(ECO_DIR)/galeras_part
+# The base is named by its full path, so that make takes it as built and
+# never reruns the base flow for it.
+ECO_BASE  = $(CURDIR)/build/galeras_part/final.odb
+ECO_FINAL = $(ECO_PART)/final.odb $(ECO_PART)/final.def $(ECO_PART)/final.v $(ECO_PART)/final.spef
+ECO_VIEWS = $(ECO_PART)/views/galeras_part.lef $(ECO_PART)/views/galeras_part_SS.lib \
+            $(ECO_PART)/views/galeras_part_TT.lib $(ECO_PART)/views/galeras_part_FF.lib \
+            $(ECO_PART)/views/galeras_part.v $(ECO_PART)/views/galeras_part.spef \
+            $(ECO_PART)/views/galeras_part.sdc
+
+eco-part:  $(ECO_FINAL) $(ECO_PART)/final.gds
+eco-views: $(ECO_VIEWS)
+
+$(ECO_PART)/eco_1_logic.odb: $(ECO_BASE) flow/part/eco_logic.py
+	@mkdir -p $(ECO_PART)/reports
+	$(call run,$(ECO_PART)/logs/eco_1_logic.log,$(OPENROAD_PYTHON) flow/part/eco_logic.py \
+	    --nets $(ECO_PART)/eco_1_logic.nets --cells $(ECO_PART)/eco_1_logic.cells \
+	    --report $(ECO_PART)/reports/eco_1_logic.txt $(ECO_BASE) $@)
+	@tail -n 1 $(ECO_PART)/logs/eco_1_logic.log
+
+$(ECO_PART)/eco_2_place.odb: $(ECO_PART)/eco_1_logic.odb flow/part/eco_place.py
+	$(call run,$(ECO_PART)/logs/eco_2_place.log,$(OPENROAD_PYTHON) flow/part/eco_place.py \
+	    --cells $(ECO_PART)/eco_1_logic.cells --report $(ECO_PART)/reports/eco_2_place.txt \
+	    --chains $(ECO_PART)/reports/scan_chains.txt $< $@)
+	@tail -n 1 $(ECO_PART)/logs/eco_2_place.log
+
+$(ECO_PART)/eco_3_route.odb: $(ECO_PART)/eco_2_place.odb flow/part/eco_route.tcl flow/common/libraries.tcl
+	$(call run,$(ECO_PART)/logs/eco_3_route.log,env BUILD_DIR=$(ECO_PART) $(OPENROAD) flow/part/eco_route.tcl)
+	@grep "^ECO route" $(ECO_PART)/logs/eco_3_route.log
+
+# finish.tcl reads the 5_route.odb of its build folder
+$(ECO_PART)/5_route.odb: $(ECO_PART)/eco_3_route.odb
+	ln -sfn $(notdir $<) $@
+
+$(ECO_FINAL) &: $(ECO_PART)/5_route.odb flow/part/finish.tcl $(TIMING_INPUTS)
+	$(call run,$(ECO_PART)/logs/6_finish.log,env BUILD_DIR=$(ECO_PART) $(OPENROAD) flow/part/finish.tcl)
+	@grep -E "^(worst slack|tns)" $(ECO_PART)/reports/6_final_timing.txt
+
+$(ECO_PART)/final.gds: $(ECO_PART)/final.def flow/part/stream.py $(MACRO_LEFS)
+	$(call run,$(ECO_PART)/logs/6_stream.log,$(PYTHON_EXE) flow/part/stream.py \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(ECO_PART)/final.def --top $(DESIGN) \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEF) $(abspath $(MACRO_LEFS)) \
+	    --gds $(CELL_GDS) --black-box $(BANK_MASTER) --out $@)
+	@tail -n 1 $(ECO_PART)/logs/6_stream.log
+
+$(ECO_PART)/views/galeras_part.lef: $(ECO_PART)/final.odb flow/part/abstract.tcl
+	$(call run,$(ECO_PART)/logs/7_abstract_lef.log,env BUILD_DIR=$(ECO_PART) ABSTRACT=lef $(OPENROAD) flow/part/abstract.tcl)
+$(ECO_PART)/views/galeras_part_%.lib: $(ECO_PART)/final.odb $(ECO_PART)/final.spef flow/part/abstract.tcl $(TIMING_INPUTS)
+	$(call run,$(ECO_PART)/logs/7_abstract_$*.log,env BUILD_DIR=$(ECO_PART) ABSTRACT=$* $(OPENROAD) flow/part/abstract.tcl)
+$(ECO_PART)/views/galeras_part.v: $(ECO_PART)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_PART)/views/galeras_part.spef: $(ECO_PART)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_PART)/views/galeras_part.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+endif
