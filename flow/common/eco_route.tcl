@@ -1,0 +1,338 @@
+# ------------------------------------------------------------------------------
+# eco_route.tcl          Incremental legalize and route on a routed database
+# ------------------------------------------------------------------------------
+# The routed database keeps a global-route guide on every net, and the
+# detailed router routes every net that has one. Only the nets that the ECO
+# changed keep their guides here. The CTS trunks with a non-default rule are
+# rerouted by the router even without guides, so they are held as special nets
+# with their own shapes while it runs.
+#
+# Usage, with the routing layers and adjustments of the flow already set:
+#   set snapshot [eco_begin]
+#   (insert_buffer, repair_timing or odb edits)
+#   eco_finish $snapshot $drc_report
+
+proc eco_seconds {start} {
+    format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]
+}
+
+# ------------------------------------------------------------------------------
+# Snapshot
+# ------------------------------------------------------------------------------
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [list PIN [$bterm getName]]
+    }
+    return [lsort $pins]
+}
+
+# The wire encoding itself, so equal means equal bit for bit
+proc eco_wire_code {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set code {}
+    set count [$wire count]
+    for {set i 0} {$i < $count} {incr i} {
+        lappend code [$wire getOpcode $i] [$wire getData $i]
+    }
+    return $code
+}
+
+proc eco_place {inst} {
+    return [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_snapshot {} {
+    set block [ord::get_db_block]
+    set pins   [dict create]
+    set wires  [dict create]
+    set places [dict create]
+    foreach net [$block getNets] {
+        dict set pins  [$net getName] [eco_net_pins $net]
+        dict set wires [$net getName] [eco_wire_code $net]
+    }
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [eco_place $inst]
+    }
+    return [dict create pins $pins wires $wires places $places]
+}
+
+proc eco_begin {} {
+    set start [clock milliseconds]
+    set snapshot [eco_snapshot]
+    global_route -start_incremental
+    puts "ECO: snapshot and incremental global route opened in [eco_seconds $start] s"
+    return $snapshot
+}
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+proc eco_is_filler {inst} {
+    return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+
+proc eco_new_cells {snapshot} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $snapshot places [$inst getName]] && ![eco_is_filler $inst]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc eco_overlaps {x1 y1 x2 y2 boxes} {
+    set spans {}
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+            lappend spans [list [expr {max($bx1, $x1)}] [expr {min($bx2, $x2)}]]
+        }
+    }
+    return [lsort -integer -index 0 $spans]
+}
+
+# Plain fillers from x1 to x2, two sites at a time, then one
+proc eco_fill_span {x1 x2 y orient status flavour} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set count 0
+    while {$x1 < $x2} {
+        set wide [$db findMaster FILLER_ASAP7_75t_$flavour]
+        set master [expr {$x2 - $x1 >= [$wide getWidth] ? $wide : [$db findMaster FILLERxp5_ASAP7_75t_$flavour]}]
+        set inst [odb::dbInst_create $block $master ECO_FILL_[incr ::eco_fill_index]]
+        $inst setOrient $orient
+        $inst setLocation $x1 $y
+        $inst setPlacementStatus $status
+        incr x1 [$master getWidth]
+        incr count
+    }
+    return $count
+}
+
+# Only new cells move. Every filler goes back where it was unless a new cell
+# now covers it, and the rest of such a filler is filled with FILLER cells.
+# Decaps are not used there, because their M1 obstruction can sit against the
+# V1 landings of wires that are kept.
+proc eco_legalize {snapshot} {
+    set start [clock milliseconds]
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+
+    set fillers {}
+    foreach inst [$block getInsts] {
+        if {[eco_is_filler $inst]} {
+            lappend fillers [list [$inst getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+        }
+    }
+    remove_fillers
+
+    set new_cells [eco_new_cells $snapshot]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set boxes {}
+    foreach inst $new_cells {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set restored 0
+    set pieces 0
+    foreach filler $fillers {
+        lassign $filler name master_name x y orient status
+        set master [$db findMaster $master_name]
+        set x2 [expr {$x + [$master getWidth]}]
+        set y2 [expr {$y + [$master getHeight]}]
+        set spans [eco_overlaps $x $y $x2 $y2 $boxes]
+        if {![llength $spans]} {
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus $status
+            incr restored
+            continue
+        }
+        set flavour [string index $master_name end]
+        foreach span $spans {
+            lassign $span covered_from covered_to
+            if {$x < $covered_from} {
+                incr pieces [eco_fill_span $x $covered_from $y $orient $status $flavour]
+            }
+            set x [expr {max($x, $covered_to)}]
+        }
+        if {$x < $x2} {
+            incr pieces [eco_fill_span $x $x2 $y $orient $status $flavour]
+        }
+    }
+    global_connect
+    check_placement
+    puts "ECO: [llength $new_cells] new cells legalized, $restored of [llength $fillers]\
+          fillers back, $pieces filler pieces, [eco_seconds $start] s"
+    return $new_cells
+}
+
+# ------------------------------------------------------------------------------
+# Changed nets
+# ------------------------------------------------------------------------------
+# A net changes when its pins change or when one of its cells is new or has
+# moved.
+proc eco_changed_nets {snapshot} {
+    set changed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $snapshot pins $name] || [dict get $snapshot pins $name] ne [eco_net_pins $net]} {
+            lappend changed $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [$inst getName]
+            if {![dict exists $snapshot places $cell] || [dict get $snapshot places $cell] ne [eco_place $inst]} {
+                lappend changed $net
+                break
+            }
+        }
+    }
+    return $changed
+}
+
+# ------------------------------------------------------------------------------
+# Held nets
+# ------------------------------------------------------------------------------
+proc eco_via_origin {via box} {
+    set xs {}
+    set ys {}
+    foreach via_box [$via getBoxes] {
+        lappend xs [$via_box xMin]
+        lappend ys [$via_box yMin]
+    }
+    return [list [expr {[$box xMin] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[$box yMin] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# The net becomes special, with a copy of its wire as special wiring. The
+# router then treats it like the power grid and leaves its dbWire alone.
+proc eco_hold_net {net} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set box [$shape getBox]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via {*}[eco_via_origin $via $box] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            }
+        }
+    }
+    $net setSpecial
+}
+
+proc eco_release_net {net} {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+}
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+proc eco_finish {snapshot drc_report args} {
+    set block [ord::get_db_block]
+    eco_legalize $snapshot
+
+    set start [clock milliseconds]
+    set changed [eco_changed_nets $snapshot]
+    foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || $net in $changed} {
+            continue
+        }
+        $net clearGuides
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            eco_hold_net $net
+            lappend held $net
+        }
+    }
+    puts "ECO: [llength $changed] nets to route, [llength $held] trunks held,\
+          guides in [eco_seconds $start] s"
+
+    set start [clock milliseconds]
+    detailed_route -output_drc $drc_report -verbose 1 {*}$args
+    foreach net $held {
+        eco_release_net $net
+    }
+    puts "ECO: detailed route in [eco_seconds $start] s"
+    return [eco_wire_check $snapshot $changed]
+}
+
+# ------------------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------------------
+# Every net outside the ECO must carry the wire it had at the snapshot.
+proc eco_wire_check {snapshot changed} {
+    set block [ord::get_db_block]
+    set changed_names [lmap net $changed {$net getName}]
+    set equal 0
+    set differ {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {$name in $changed_names || ![dict exists $snapshot wires $name]} {
+            continue
+        }
+        if {[dict get $snapshot wires $name] eq [eco_wire_code $net]} {
+            incr equal
+        } else {
+            lappend differ $name
+        }
+    }
+    set open 0
+    foreach net $changed {
+        if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            incr open
+        }
+    }
+    puts "ECO: [llength $changed] nets routed, $open left open, $equal other wires\
+          equal, [llength $differ] differ"
+    foreach name [lrange $differ 0 19] {
+        puts "ECO: wire changed on $name"
+    }
+    return [dict create changed $changed_names open $open equal $equal differ $differ]
+}
