@@ -28,7 +28,7 @@ reason = "the 21 first-update flag flops are new clock sinks: seq_first_q at the
 
 [[goal]]
 figure = "cells_moved"
-max    = 660                       # 2% of the 33,042 cells placed in the base partition (run 010)
+max    = 660                       # 2% of the 33,042 cells placed in the run-010 base, under 2% of the 33,644 of the rebuilt tree
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -150,10 +150,33 @@ def inverted(source, name):
 # ------------------------------------------------------------------------------
 # Port register: slot 0 carries pass 0
 # ------------------------------------------------------------------------------
-# Bit 0 is taken behind the hold buffers of seq_parity_q[0]. Bits 1 to 5 were
-# unread until now.
+# Bit 0 is taken behind the buffers of seq_parity_q[0]. Bits 1 to 5 were
+# unread until now, and each gets a copy of bit 0's chain of input and hold
+# buffers, because the port budgets allow an input to arrive at the clock edge.
 parity = instance("seq_parity_q[0]$_DFF_P_")
-pass_bits = [pin_net(parity, "D")] + [net("seq_pass[%d]" % bit) for bit in range(1, 6)]
+
+
+def buffer_chain(port, end):
+    chain = []
+    current = block.findBTerm(port).getNet()
+    while current.getId() != end.getId():
+        loads = [iterm for iterm in current.getITerms() if iterm.isInputSignal()]
+        if len(loads) != 1 or loads[0].getInst().getMaster().getName()[:3] != "BUF":
+            raise SystemExit("%s does not reach %s through buffers alone" % (port, end.getName()))
+        chain.append(loads[0].getInst())
+        current = pin_net(loads[0].getInst(), "Y")
+    return chain
+
+
+template = buffer_chain("seq_pass[0]", pin_net(parity, "D"))
+pass_bits = [pin_net(parity, "D")]
+for bit in range(1, 6):
+    source = net("seq_pass[%d]" % bit)
+    for stage, original in enumerate(template):
+        output = new_net("eco_seq_pass%d_stage%d" % (bit, stage))
+        gate(original.getMaster().getName().split("_")[0], "eco_seq_pass%d_buffer%d" % (bit, stage), [source], output)
+        source = output
+    pass_bits.append(source)
 low_zero = new_net("eco_pass_low_zero")
 high_zero = new_net("eco_pass_high_zero")
 first_next = new_net("eco_seq_first_next")

@@ -57,39 +57,102 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $reports/eco_3_congestion.rpt
+write_guides $build_dir/eco_3_route.guide
 
 # The clock trunks with a non-default rule are held as special nets while the
 # router runs, because it reroutes them even without guides.
-set held {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [info exists touched_name([$net getName])]} {
-        continue
+proc route_pass {routed iterations drc_report} {
+    set block [ord::get_db_block]
+    foreach net $routed {
+        set routed_name([$net getName]) 1
     }
-    $net clearGuides
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-        eco_hold_net $net
-        lappend held $net
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [info exists routed_name([$net getName])]} {
+            continue
+        }
+        $net clearGuides
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            eco_hold_net $net
+            lappend held $net
+        }
+    }
+    puts "ECO route: [llength $routed] nets to route, [llength $held] clock trunks held"
+    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+    foreach net $held {
+        eco_release_net $net
     }
 }
-puts "ECO route: [llength $touched] nets to route, [llength $held] clock trunks held"
+
+# Signal nets named in the router's violation report
+proc violation_nets {drc_report} {
+    set block [ord::get_db_block]
+    set channel [open $drc_report]
+    set names {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+            foreach source [regexp -all -inline {net:\S+} $sources] {
+                set net [$block findNet [string range $source 4 end]]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+                    dict set names [$net getName] $net
+                }
+            }
+        }
+    }
+    close $channel
+    return [dict values $names]
+}
+
+proc violation_count {drc_report} {
+    set channel [open $drc_report]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
+}
 
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-detailed_route \
-    -output_drc $reports/eco_3_route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-foreach net $held {
-    eco_release_net $net
+# A kept wire can sit against the pin of a new cell, where only that wire can
+# give way. After a short first pass, the kept nets named in its violations
+# are routed again with the touched ones, from the same global route.
+route_pass $touched 4 $reports/eco_3_route_first_drc.rpt
+set first_violations [violation_count $reports/eco_3_route_first_drc.rpt]
+set routed $touched
+set freed 0
+if {$first_violations > 0} {
+    foreach net [violation_nets $reports/eco_3_route_first_drc.rpt] {
+        if {[lsearch -exact $routed $net] < 0} {
+            lappend routed $net
+            incr freed
+        }
+    }
+    foreach net $routed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach net [$block getNets] {
+        $net clearGuides
+    }
+    read_guides $build_dir/eco_3_route.guide
+    route_pass $routed 64 $reports/eco_3_route_drc.rpt
+} else {
+    file copy -force $reports/eco_3_route_first_drc.rpt $reports/eco_3_route_drc.rpt
 }
+set last_violations [violation_count $reports/eco_3_route_drc.rpt]
+puts "ECO route: $first_violations violations after the first pass, $freed kept nets freed,\
+      $last_violations violations left"
 
 # ------------------------------------------------------------------------------
 # Kept wires
 # ------------------------------------------------------------------------------
-set check [eco_wire_check $snapshot $touched]
+set check [eco_wire_check $snapshot $routed]
 set report [open $reports/eco_3_route.txt w]
-puts $report [format "%-28s %d" "nets routed" [llength $touched]]
+puts $report [format "%-28s %d" "nets touched by the ECO" [llength $touched]]
+puts $report [format "%-28s %d" "kept nets freed" $freed]
+puts $report [format "%-28s %d" "violations, first pass" $first_violations]
+puts $report [format "%-28s %d" "violations left" $last_violations]
 puts $report [format "%-28s %d" "nets left open" [dict get $check open]]
 puts $report [format "%-28s %d" "kept wires equal" [dict get $check equal]]
 puts $report [format "%-28s %d" "kept wires changed" [llength [dict get $check differ]]]
