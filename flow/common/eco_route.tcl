@@ -3,9 +3,7 @@
 # ------------------------------------------------------------------------------
 # The routed database keeps a global-route guide on every net, and the
 # detailed router routes every net that has one. Only the nets that the ECO
-# changed keep their guides here. The CTS trunks with a non-default rule are
-# rerouted by the router even without guides, so they are held as special nets
-# with their own shapes while it runs.
+# changed keep their guides here.
 #
 # Usage, with the routing layers and adjustments of the flow already set:
 #   set snapshot [eco_begin]
@@ -217,62 +215,87 @@ proc eco_changed_nets {snapshot} {
 }
 
 # ------------------------------------------------------------------------------
-# Held nets
+# Wire shapes
 # ------------------------------------------------------------------------------
-proc eco_via_origin {via box} {
-    set xs {}
-    set ys {}
-    foreach via_box [$via getBoxes] {
-        lappend xs [$via_box xMin]
-        lappend ys [$via_box yMin]
-    }
-    return [list [expr {[$box xMin] - [tcl::mathfunc::min {*}$xs]}] \
-                 [expr {[$box yMin] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-# The net becomes special, with a copy of its wire as special wiring. The
-# router then treats it like the power grid and leaves its dbWire alone.
-proc eco_hold_net {net} {
-    set swire [odb::dbSWire_create $net ROUTED]
+# Calls body for each shape of the wire, with layer (or via) and box set.
+proc eco_foreach_shape {wire layer_var box_var body} {
+    upvar 1 $layer_var layer $box_var box
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
-    $paths begin [$net getWire]
+    $paths begin $wire
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
-            set box [$shape getBox]
+            set b [$shape getBox]
+            set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                odb::dbSBox_create $swire $via {*}[eco_via_origin $via $box] NONE
+                set layer [expr {$via ne "NULL" ? [$via getName] : [[$shape getVia] getName]}]
             } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                set layer [[$shape getTechLayer] getName]
             }
+            uplevel 1 $body
         }
     }
-    $net setSpecial
 }
 
-proc eco_release_net {net} {
-    foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
+proc eco_wire_shapes {net} {
+    set shapes {}
+    if {[$net getWire] ne "NULL"} {
+        eco_foreach_shape [$net getWire] layer box {
+            lappend shapes [list $layer {*}$box]
+        }
     }
-    $net clearSpecial
+    return [lsort $shapes]
+}
+
+# Kept wires that run over a new cell on M1 or M2 would short its pins or
+# obstructions, and the router cannot move a net without guides. Such nets
+# are routed again with the ECO.
+proc eco_covered_nets {new_cells skip} {
+    set margin 72
+    set boxes {}
+    foreach inst $new_cells {
+        set b [$inst getBBox]
+        lappend boxes [list [expr {[$b xMin] - $margin}] [expr {[$b yMin] - $margin}] \
+                            [expr {[$b xMax] + $margin}] [expr {[$b yMax] + $margin}]]
+    }
+    set covered {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $skip} {
+            continue
+        }
+        set hit 0
+        eco_foreach_shape [$net getWire] layer box {
+            if {!$hit && $layer in {M1 M2 VIA12 VIA23}} {
+                lassign $box x1 y1 x2 y2
+                if {[llength [eco_overlaps $x1 $y1 $x2 $y2 $boxes]]} {
+                    set hit 1
+                }
+            }
+        }
+        if {$hit} {
+            lappend covered $net
+        }
+    }
+    return $covered
 }
 
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
+# The CTS trunks carry a non-default rule, and the router reroutes such nets
+# in its first pass even without guides, against the rails (102 M1 and M2
+# spacing markers on the partition). Their rule is detached while it runs.
 proc eco_finish {snapshot drc_report args} {
     set block [ord::get_db_block]
-    eco_legalize $snapshot
+    set new_cells [eco_legalize $snapshot]
 
     set start [clock milliseconds]
     set changed [eco_changed_nets $snapshot]
+    set covered [eco_covered_nets $new_cells $changed]
+    lappend changed {*}$covered
     foreach net $changed {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -280,26 +303,34 @@ proc eco_finish {snapshot drc_report args} {
     }
     global_route -end_incremental
 
-    set held {}
+    set trunks {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || $net in $changed} {
             continue
         }
         $net clearGuides
-        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-            eco_hold_net $net
-            lappend held $net
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend trunks $net $rule [eco_wire_shapes $net]
+            $net setNonDefaultRule NULL
         }
     }
-    puts "ECO: [llength $changed] nets to route, [llength $held] trunks held,\
-          guides in [eco_seconds $start] s"
+    puts "ECO: [llength $changed] nets to route ([llength $covered] under new cells),\
+          [expr {[llength $trunks] / 3}] trunk rules detached, [eco_seconds $start] s"
 
     set start [clock milliseconds]
     detailed_route -output_drc $drc_report -verbose 1 {*}$args
-    foreach net $held {
-        eco_release_net $net
-    }
     puts "ECO: detailed route in [eco_seconds $start] s"
+
+    set moved {}
+    foreach {net rule shapes} $trunks {
+        $net setNonDefaultRule $rule
+        if {[eco_wire_shapes $net] ne $shapes} {
+            lappend moved [$net getName]
+        }
+    }
+    puts "ECO: [expr {[llength $trunks] / 3 - [llength $moved]}] trunks with the same\
+          shapes, [llength $moved] moved: $moved"
     return [eco_wire_check $snapshot $changed]
 }
 

@@ -27,29 +27,42 @@ check_placement
 # Nets to route
 # ------------------------------------------------------------------------------
 # The wires are recorded before any is removed, so the check at the end
-# compares every kept net with the base.
+# compares every kept net with the base. Kept wires that cross a new cell on
+# M1 or M2 are routed again with the touched nets.
 set snapshot [eco_snapshot]
 
-set channel [open $build_dir/eco_1_logic.nets]
+proc read_names {file} {
+    set channel [open $file]
+    set names [split [string trim [read $channel]] "\n"]
+    close $channel
+    return $names
+}
+
 set touched {}
-foreach name [split [string trim [read $channel]] "\n"] {
+foreach name [read_names $build_dir/eco_1_logic.nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "ECO route: no net $name"
     }
     lappend touched $net
-    set touched_name($name) 1
+}
+set new_cells {}
+foreach name [read_names $build_dir/eco_1_logic.cells] {
+    lappend new_cells [$block findInst $name]
+}
+set covered [eco_covered_nets $new_cells $touched]
+set routed [concat $touched $covered]
+foreach net $routed {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-close $channel
 
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 # The whole design is routed globally, and then the guides of every kept net
-# are dropped, so the detailed router works on the touched nets alone.
+# are dropped, so the detailed router works on the routed nets alone.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
@@ -59,29 +72,35 @@ global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $reports/eco_3_congestion.rpt
 write_guides $build_dir/eco_3_route.guide
 
-# The clock trunks with a non-default rule are held as special nets while the
-# router runs, because it reroutes them even without guides.
+# The clock trunks' non-default rule is detached while the router runs,
+# because it reroutes such nets even without guides, against the rails.
 proc route_pass {routed iterations drc_report} {
     set block [ord::get_db_block]
     foreach net $routed {
         set routed_name([$net getName]) 1
     }
-    set held {}
+    set trunks {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [info exists routed_name([$net getName])]} {
             continue
         }
         $net clearGuides
-        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-            eco_hold_net $net
-            lappend held $net
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend trunks $net $rule [eco_wire_shapes $net]
+            $net setNonDefaultRule NULL
         }
     }
-    puts "ECO route: [llength $routed] nets to route, [llength $held] clock trunks held"
+    puts "ECO route: [llength $routed] nets to route, [expr {[llength $trunks] / 3}] trunk rules detached"
     detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
-    foreach net $held {
-        eco_release_net $net
+    set moved {}
+    foreach {net rule shapes} $trunks {
+        $net setNonDefaultRule $rule
+        if {[eco_wire_shapes $net] ne $shapes} {
+            lappend moved [$net getName]
+        }
     }
+    return $moved
 }
 
 # Signal nets named in the router's violation report
@@ -113,12 +132,10 @@ proc violation_count {drc_report} {
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-# A kept wire can sit against the pin of a new cell, where only that wire can
-# give way. After a short first pass, the kept nets named in its violations
-# are routed again with the touched ones, from the same global route.
-route_pass $touched 4 $reports/eco_3_route_first_drc.rpt
+# Should violations remain after the first pass, the kept nets that they name
+# are freed too, and every routed net is routed again from the same guides.
+set moved [route_pass $routed 8 $reports/eco_3_route_first_drc.rpt]
 set first_violations [violation_count $reports/eco_3_route_first_drc.rpt]
-set routed $touched
 set freed 0
 if {$first_violations > 0} {
     foreach net [violation_nets $reports/eco_3_route_first_drc.rpt] {
@@ -136,13 +153,13 @@ if {$first_violations > 0} {
         $net clearGuides
     }
     read_guides $build_dir/eco_3_route.guide
-    route_pass $routed 64 $reports/eco_3_route_drc.rpt
+    set moved [lsort -unique [concat $moved [route_pass $routed 64 $reports/eco_3_route_drc.rpt]]]
 } else {
     file copy -force $reports/eco_3_route_first_drc.rpt $reports/eco_3_route_drc.rpt
 }
 set last_violations [violation_count $reports/eco_3_route_drc.rpt]
 puts "ECO route: $first_violations violations after the first pass, $freed kept nets freed,\
-      $last_violations violations left"
+      $last_violations violations left, [llength $moved] trunks moved"
 
 # ------------------------------------------------------------------------------
 # Kept wires
@@ -150,7 +167,9 @@ puts "ECO route: $first_violations violations after the first pass, $freed kept 
 set check [eco_wire_check $snapshot $routed]
 set report [open $reports/eco_3_route.txt w]
 puts $report [format "%-28s %d" "nets touched by the ECO" [llength $touched]]
+puts $report [format "%-28s %d" "kept nets over new cells" [llength $covered]]
 puts $report [format "%-28s %d" "kept nets freed" $freed]
+puts $report [format "%-28s %d" "clock trunks moved" [llength $moved]]
 puts $report [format "%-28s %d" "violations, first pass" $first_violations]
 puts $report [format "%-28s %d" "violations left" $last_violations]
 puts $report [format "%-28s %d" "nets left open" [dict get $check open]]
