@@ -20,7 +20,6 @@ odb.read_db(db, arguments.input)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
-LANES = 4
 BANKS = 4
 SELECTS = 4
 
@@ -97,7 +96,7 @@ def port_centre(port):
 
 def place_among(inst, points):
     # Started at the mean of the cells and ports it connects to. The placement
-    # stage legalizes it into the nearest free site.
+    # stage then moves it into the nearest fill gap.
     x = sum(point[0] for point in points) // len(points)
     y = sum(point[1] for point in points) // len(points)
     inst.setLocation(x, y)
