@@ -114,8 +114,11 @@ report, and every chain shifted with the reported length and polarity::
 ===========
 
 The run ended ``SIGNOFF FAIL galeras_part_eco``, with 28 checks passed and
-two failed. The equivalence check proved the ECO netlist against the
-synthesized patched RTL::
+``structure`` and ``record`` failed. ``runs/signoff.csv`` had no row for the
+ECO configuration, so the run was repeated with ``--record`` (out folder
+``build/so_eco_part_record``), which wrote its 14 figures and ended with
+``structure`` as the only failure. The equivalence check proved the ECO
+netlist against the synthesized patched RTL::
 
     PASS  equiv        6 of 6 items passed, 93 s
     5027 of 5027 registers' next states proved equal to the synthesised netlist
@@ -161,10 +164,8 @@ reported the new paths alone. Their worst setup slack is +213.8 ps (into
   with the rebuilt tree, whose input nets have lost their driver, and the
   sign-off run of the base fails in the same way. The clock tree is frozen
   in the ECO, so they must be mended in the base.
-- ``record`` failed because ``runs/signoff.csv`` had no row for
-  ``galeras_part_eco``.
 - Chains 6 and 9 are now 425 flops long against 417 to 419 for the others.
   The new flops were kept beside the registers they follow and not moved
   between chains.
-- The ECO partition's views were not written, and the top was not run on
-  them.
+- The ECO partition's views were written (``make eco-views``), but the top
+  was not run on them.
