@@ -73,7 +73,8 @@ $(ECO_PART)/eco_2_place.odb: $(ECO_PART)/eco_1_logic.odb flow/part/eco_place.py
 	    --chains $(ECO_PART)/reports/scan_chains.txt $< $@)
 	@tail -n 1 $(ECO_PART)/logs/eco_2_place.log
 
-$(ECO_PART)/eco_3_route.odb: $(ECO_PART)/eco_2_place.odb flow/part/eco_route.tcl flow/common/libraries.tcl
+$(ECO_PART)/eco_3_route.odb: $(ECO_PART)/eco_2_place.odb flow/part/eco_route.tcl flow/common/eco_route.tcl \
+                              flow/common/libraries.tcl
 	$(call run,$(ECO_PART)/logs/eco_3_route.log,env BUILD_DIR=$(ECO_PART) $(OPENROAD) flow/part/eco_route.tcl)
 	@grep "^ECO route" $(ECO_PART)/logs/eco_3_route.log
 
