@@ -8,7 +8,7 @@ Run 014: functional ECO on the routed partition
 
 The first-update change of the ECO revision was made on the routed base
 partition with the stages of ``make eco-part`` at 4 threads, on the base with
-the rebuilt clock tree (``final.odb`` of 04:30). The patched RTL was
+the rebuilt clock tree. The patched RTL was
 synthesized with ``make eco-synth`` for equivalence, and the result was
 judged by ``signoff run signoff/galeras_part_eco.toml --out build/so_eco_part``
 (every check).
