@@ -42,6 +42,22 @@ define run
 	@$(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "FAILED: $(1)"; exit 1; }
 endef
 
+# $(call eco_tries,LOG,COMMAND): an ECO route that stops on a pin without an
+# access point (DRT-1231) names the pin for the next try, which routes its
+# net too. Three tries at most.
+define eco_tries
+	@mkdir -p $(dir $(1))
+	@echo "$(LEVEL): $(notdir $@)"
+	@for try in 1 2 3; do \
+	    if $(2) > $(1) 2>&1; then exit 0; fi; \
+	    cp $(1) $(basename $(1))_try$$try.log; \
+	    if ! grep -q "for the next try" $(1) || [ $$try -eq 3 ]; then \
+	        tail -n 40 $(1); echo "FAILED: $(1)"; exit 1; \
+	    fi; \
+	    echo "$(LEVEL): $(notdir $@), try $$((try + 1))"; \
+	done
+endef
+
 # ------------------------------------------------------------------------------
 # Partition
 # ------------------------------------------------------------------------------
@@ -206,7 +222,8 @@ $(P)/5_3_hold.digest: $(P)/5_route.odb flow/part/extract.tcl flow/part/hold_eco.
 	$(call digest,$(SIGNOFF_MODE) $(ECO_HOLD_MARGIN_PS) $(ROUTING_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(P)/5_3_hold.odb: $(P)/5_3_hold.digest
 	$(call run,$(P)/logs/5_3_extract.log,$(OPENROAD) flow/part/extract.tcl)
-	$(call run,$(P)/logs/5_3_hold.log,$(OPENROAD) flow/part/hold_eco.tcl)
+	@rm -f $(P)/5_3_hold_pins.txt
+	$(call eco_tries,$(P)/logs/5_3_hold.log,$(OPENROAD) flow/part/hold_eco.tcl)
 	@grep -E "^ECO:" $(P)/logs/5_3_hold.log
 
 # Final database, netlist, parasitics and layout

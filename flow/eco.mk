@@ -9,7 +9,7 @@ ECO_PATCHES = eco/galeras_part.patch eco/galeras_tb.patch
 # simulation model
 ECO_PART_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/galeras_part_eco.json"))["files"] if not f.startswith("models/")))' 2>/dev/null)
 
-.PHONY: eco-rtl eco-synth eco-part eco-views
+.PHONY: eco-rtl eco-synth eco-part eco-views eco-top
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -106,5 +106,32 @@ $(ECO_PART)/views/galeras_part.spef: $(ECO_PART)/final.spef
 $(ECO_PART)/views/galeras_part.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	cp $< $@
+
+endif
+
+# ------------------------------------------------------------------------------
+# Top of the ECO revision
+# ------------------------------------------------------------------------------
+# The top's RTL, netlist and layout do not change, and the partition keeps its
+# abstract, so the top's final files are copied from the base and only the
+# GDS is streamed again with the ECO partition's layout in it. Sign-off times
+# the copy with the ECO partition's views (signoff/galeras_eco.toml).
+ifeq ($(LEVEL),galeras)
+
+ECO_TOP     = $(ECO_DIR)/galeras
+ECO_TOP_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+              $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(ECO_DIR)/galeras_part/final.gds
+
+eco-top: $(ECO_TOP)/final.odb $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/final.gds
+
+# The base is named by its full path, as for the partition.
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/%: $(CURDIR)/$(T)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_DIR)/galeras_part/final.gds flow/top/stream.py
+	$(call run,$(ECO_TOP)/logs/6_stream.log,klayout -b -r flow/top/stream.py -rd design=$(DESIGN) \
+	    -rd def_file=$(ECO_TOP)/final.def -rd lefs="$(TOP_LEFS)" -rd gds="$(ECO_TOP_GDS)" \
+	    -rd blackbox="$(GDS_BLACK_BOXES)" -rd out=$@)
 
 endif

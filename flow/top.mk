@@ -174,7 +174,8 @@ $(T)/5_3_eco.digest: $(T)/5_route.odb flow/top/extract.tcl flow/top/eco.tcl flow
 	$(call digest,$(SIGNOFF_MODE) $(ECO_HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(T)/5_3_eco.odb: $(T)/5_3_eco.digest
 	$(call run,$(T)/logs/5_3_extract.log,$(OPENROAD) flow/top/extract.tcl)
-	$(call run,$(T)/logs/5_3_eco.log,$(OPENROAD) flow/top/eco.tcl)
+	@rm -f $(T)/5_3_eco_pins.txt
+	$(call eco_tries,$(T)/logs/5_3_eco.log,$(OPENROAD) flow/top/eco.tcl)
 	@cat $(T)/reports/5_3_eco_before.txt | grep -E "^(Before|worst|tns)"
 	@cat $(T)/reports/5_3_eco_after.txt | grep -E "^(After|worst|tns)"
 

@@ -28,15 +28,15 @@ galeras_part,timed_endpoints,21344
 galeras_part,wire_length_um,183895
 galeras_part_eco,bench_tile31_clear_cycles,34076
 galeras_part_eco,bench_tile31_cycles,33957
-galeras_part_eco,cell_area_um2,4795.23
+galeras_part_eco,cell_area_um2,4797.64
 galeras_part_eco,core_area_um2,14808.6
 galeras_part_eco,die_area_um2,15349.8
 galeras_part_eco,excepted_endpoints,0
 galeras_part_eco,exceptions,2
-galeras_part_eco,hold_slack_ns,0.003697
+galeras_part_eco,hold_slack_ns,0.002926
 galeras_part_eco,period_ns,0.943
-galeras_part_eco,power_mw,42.1938
-galeras_part_eco,setup_slack_ns,0.026862
+galeras_part_eco,power_mw,42.1276
+galeras_part_eco,setup_slack_ns,0.039182
 galeras_part_eco,synth_cells,30829
 galeras_part_eco,timed_endpoints,21428
-galeras_part_eco,wire_length_um,184120
+galeras_part_eco,wire_length_um,184478

@@ -222,6 +222,35 @@ proc eco_changed_nets {snapshot} {
     return $changed
 }
 
+# The detailed router can stop on a kept net with DRT-1231, a pin that has
+# lost its access point next to a new cell. Such pins are written to
+# ::eco_pin_file, and on the next try their nets are routed with the ECO.
+proc eco_pin_nets {skip} {
+    set nets {}
+    if {![info exists ::eco_pin_file] || ![file exists $::eco_pin_file]} {
+        return $nets
+    }
+    set block [ord::get_db_block]
+    set channel [open $::eco_pin_file]
+    foreach pin [split [string trim [read $channel]] "\n"] {
+        set cut [string last / $pin]
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        }
+        if {$inst eq "NULL"} {
+            error "ECO: no instance for pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+        if {$net ne "NULL" && $net ni $skip && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    close $channel
+    puts "ECO: [llength $nets] nets freed for pins without access points"
+    return $nets
+}
+
 # ------------------------------------------------------------------------------
 # Wire shapes
 # ------------------------------------------------------------------------------
@@ -304,6 +333,8 @@ proc eco_finish {snapshot drc_report before_route args} {
     set changed [eco_changed_nets $snapshot]
     set covered [eco_covered_nets $new_cells $changed]
     lappend changed {*}$covered
+    set freed [eco_pin_nets $changed]
+    lappend changed {*}$freed
     foreach net $changed {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -328,7 +359,15 @@ proc eco_finish {snapshot drc_report before_route args} {
 
     uplevel #0 $before_route
     set start [clock milliseconds]
-    detailed_route -output_drc $drc_report -verbose 1 {*}$args
+    if {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$args} message]} {
+        if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
+            set channel [open $::eco_pin_file a]
+            puts $channel $pin
+            close $channel
+            puts "ECO: $pin has no access point, written to $::eco_pin_file for the next try"
+        }
+        error $message
+    }
     puts "ECO: detailed route in [eco_seconds $start] s"
 
     set moved {}

@@ -56,6 +56,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set ::eco_pin_file $build_dir/5_3_hold_pins.txt
 set snapshot [eco_begin]
 
 set cells_before [llength [$block getInsts]]
