@@ -7,11 +7,11 @@ Run 016: functional ECO on the routed partition
 ==================================================
 
 The first-update change of the ECO revision was made on the routed base
-partition with the stages of ``make eco-part`` at 4 threads, on the base with
-the rebuilt clock tree. The patched RTL was
-synthesized with ``make eco-synth`` for equivalence, and the result was
-judged by ``signoff run signoff/galeras_part_eco.toml --out build/so_eco_part``
-(every check).
+partition of run 015 (build D, SIGNOFF PASS) with the stages of ``make
+eco-part`` at 6 threads. The scripts were written and first run on build B
+of run 015. The patched RTL was synthesized with ``make eco-synth`` for
+equivalence, and the result was judged by ``signoff run
+signoff/galeras_part_eco.toml`` (every check).
 
 1. Edit
 =======
@@ -59,30 +59,26 @@ total                                                                       57
 
 ``flow/part/eco_place.py`` puts each new cell into the nearest run of
 abutting fill cells within 12 rows, so no cell of the base moves. It removed
-106 fill cells, and the route stage filled the 372 slivers beside the new
-cells with plain fillers. The largest distance from where the logic stage
-started a cell was 2.9 um.
+101 fill cells, and the route stage filled the slivers beside the new cells
+with plain fillers. The largest distance from where the logic stage started
+a cell was 1.8 um.
 
 ``flow/part/eco_route.tcl`` uses the incremental route procedures of
-``flow/common/eco_route.tcl``. The 148 nets that the edit touched and the 174
-kept nets with M1 or M2 shapes over a new cell lose their wires and keep
-their guides, and every other net keeps its wire and has no guide. The CTS
-trunks lose their non-default rule while the router runs. The router ended
-at 0 violations after four iterations::
+``flow/common/eco_route.tcl`` (run 014). The nets that the edit touched and
+the kept nets with M1 or M2 shapes over a new cell lose their wires and keep
+their guides, 337 in all, and every other net keeps its wire and has no
+guide. The CTS trunks lose their non-default rule while the router runs.
+The router ended at 0 violations after four iterations, in 8.7 minutes::
 
-    [INFO DRT-0199]   Number of violations = 655.
-    [INFO DRT-0199]   Number of violations = 13.
-    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 738.
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 9.
     [INFO DRT-0199]   Number of violations = 0.
-    ECO: 322 nets routed, 0 left open, 33917 other wires equal, 10 differ
+    ECO: 337 nets routed, 0 left open, 34034 other wires equal, 0 differ
 
-The 10 wires that differ are clock nets written back without their rule
-reference. Their shapes were compared and none moved. Detailed routing took
-13.5 minutes on a shared machine.
-
-Two earlier trials on this base failed. Without the nets over new cells, the
-router stayed at 52 violations after five iterations, 43 of them M2 shorts
-between kept wires and the pins of new cells::
+On build B, two earlier trials had failed. Without the nets over new cells,
+the router stayed at 52 violations after five iterations, 43 of them M2
+shorts between kept wires and the pins of new cells::
 
     violation type: Short
         srcs: net:net1333 inst:g_lane\[0\].u_lane/result_first$_DFF_P_
@@ -104,68 +100,54 @@ Base   417   417   417   417   417   417   417   417   417   417   417   418
 ECO    417   418   417   419   417   417   425   419   417   425   417   418
 =====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
-``tools/scan_shift.py`` was run on the ECO database with the ECO chain
-report, and every chain shifted with the reported length and polarity::
-
-    12 chains, 5026 flops in chains, 5026 scan flops in the netlist, 725 shift cycles at 10 ns
-    PASS: scan shift at galeras_part
+On build B, ``tools/scan_shift.py`` was run on the ECO database with the
+ECO chain report, and every chain shifted with the reported length and
+polarity (5,026 flops in 12 chains, 725 shift cycles). On build D the chain
+lengths are the same, and the shift was not repeated.
 
 4. Sign-off
 ===========
 
-The run ended ``SIGNOFF FAIL galeras_part_eco``, with 28 checks passed and
-``structure`` and ``record`` failed. ``runs/signoff.csv`` had no row for the
-ECO configuration, so the run was repeated with ``--record`` (out folder
-``build/so_eco_part_record``), which wrote its 14 figures and ended with
-``structure`` as the only failure. The equivalence check proved the ECO
-netlist against the synthesized patched RTL::
+``signoff run signoff/galeras_part_eco.toml --record`` ended ``SIGNOFF PASS
+galeras_part_eco: 29 passed`` (antenna, rebuilt, levels, faults and record
+not applicable). The equivalence check proved the ECO netlist against the
+synthesized patched RTL, the frozen check found no cell of the base moved,
+and both goals (``cells_moved`` at most 660, the tile with the clear left set
+at most 34,500 cycles) passed::
 
-    PASS  equiv        6 of 6 items passed, 93 s
-    5027 of 5027 registers' next states proved equal to the synthesised netlist
-    PASS  frozen       6 of 6 items passed, 123 s
-        note: clock_tree: frozen.except allows 21 changes
+    PASS  equiv        6 of 6 items passed, 87 s
+    PASS  frozen       6 of 6 items passed, 115 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS galeras_part_eco: 29 passed
 
-The figures of the base and of the ECO revision are compared in the table
-below. The base figures come from the sign-off run of the base itself
-(``signoff/galeras_part.toml`` on the same database), which also failed
-``structure`` and ``record``.
+The figures of the base (run 015, build D) and of the ECO revision are
+compared in the table below.
 
 =========================================  ==============  ==============
 Figure                                     Base            ECO
 =========================================  ==============  ==============
-Setup, func, SS / TT / FF                  +24.5 / +240.0  +26.9 / +240.3
-                                           / +280.4 ps     / +280.4 ps
-Hold, func, SS / TT / FF                   +10.7 / +10.2   +10.6 / +10.1
-                                           / +3.6 ps       / +3.7 ps
-Setup, shift, SS                           +4,242.4 ps     +4,242.3 ps
-Clock latency / skew (SS)                  231.6 / 44.0    231.6 / 44.3
+Setup, func, SS                            +41.3 ps        +39.2 ps
+Hold, func, FF                             +5.4 ps         +2.9 ps
+Clock latency / skew (SS)                  230.8 / 41.7    231.3 / 41.9
                                            ps              ps
-Placed cells / registers                   33,644 / 5,005  33,722 / 5,026
-Cell area / utilization                    4,783.3 um2 /   4,795.2 um2 /
-                                           47.24%          47.32%
+Placed cells                               33,718          33,796
+Cell area                                  4,785.7 um2     4,797.6 um2
 Router violations / drc                    0 / 0           0 / 0
-Static IR drop                             0.788%          0.794%
-Power, tile workload                       41.4 mW         42.2 mW
+Static IR drop                             0.788%          0.796%
+Power, tile workload                       41.3 mW         42.1 mW
 Cells added / removed / resized / moved    n/a             78 / 0 / 0 / 0
-Nets rerouted                              n/a             319
+Nets rerouted                              n/a             337
+31 x 31 tile with and without the clear    34,076 / n/a    34,076 / 33,957
 =========================================  ==============  ==============
 
-An OpenSTA session with SS and FF and the final SPEF, outside the flow,
-reported the new paths alone. Their worst setup slack is +213.8 ps (into
-``seq_first_q`` at SS), and the cleared forward selects keep +468.9 ps
-(+497.6 ps in the base). Their worst hold slack is +8.6 ps (``SI`` of lane 0
-``product_first`` at FF), so no hold repair was needed.
+The 78 cells are 21 flops and 57 gates, of which 15 are copies of the
+``seq_pass[0]`` port buffering for the newly read pass bits.
 
 5. Open
 =======
 
-- ``structure`` fails on four undriven pins, ``clkload0.A``, ``clkload1.A``,
-  ``clkload6.A`` and ``clkload7.A``. They are dummy clock loads of the base
-  with the rebuilt tree, whose input nets have lost their driver, and the
-  sign-off run of the base fails in the same way. The clock tree is frozen
-  in the ECO, so they must be mended in the base.
 - Chains 6 and 9 are now 425 flops long against 417 to 419 for the others.
   The new flops were kept beside the registers they follow and not moved
   between chains.
-- The ECO partition's views were written (``make eco-views``), but the top
-  was not run on them.
+- The hold ECO stage of the base does not run on the ECO revision, whose
+  new paths kept at least +8.6 ps of hold on build B.
