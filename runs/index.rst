@@ -34,7 +34,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 013  galeras_part, ECO revision RTL      synthesis      n/a       n/a       n/a        n/a       n/a  4,143
 014  galeras_part, incremental ECO       ECO route      +43.3     0         +4.9       n/a       0    n/a
 015  galeras_part, rebuilt clock tree    sign-off       +41.3     0         +5.4       0         0    4,786
-016  galeras_part, functional ECO       sign-off       +39.2     0         +2.9       0         0    4,798
+016  galeras_part, functional ECO        sign-off       +39.2     0         +2.9       0         0    4,798
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
