@@ -299,10 +299,11 @@ include flow/test.mk
 # Sign-off of both levels
 # ------------------------------------------------------------------------------
 # make signoff: the partition from RTL to GDS and its hand-off views, the top
-# on those views to GDS, the sign-off command on each level (the partition
-# first, since the top's run reads its verdict), then the project's own
-# checks. Every step runs even when an earlier one fails; the target fails if
-# any of them did, and a level that is only OPEN still shows its verdict.
+# on those views to GDS, the ECO revision of both on the base's databases,
+# the sign-off command on each level of each revision (the partition first,
+# since the top's run reads its verdict), then the project's own checks.
+# Every step runs even when an earlier one fails; the target fails if any of
+# them did, and a level that is only OPEN still shows its verdict.
 include flow/checks.mk
 
 SIGNOFF_LOGS = build/signoff/logs
@@ -313,7 +314,10 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=$(THREADS) final views || status=1; \
 	$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) finish || status=1; \
-	for level in galeras_part galeras; do \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) eco-synth || status=1; \
+	$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=$(THREADS) eco-part eco-views || status=1; \
+	$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) eco-top || status=1; \
+	for level in galeras_part galeras galeras_part_eco galeras_eco; do \
 	    signoff run signoff/$$level.toml --out build/signoff/$$level > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
 	    echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log)"; \
 	done; \
