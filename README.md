@@ -24,7 +24,7 @@ um; one later change armed three assertions and left the logic as it was
 ## Targets and results
 
 Partition figures come from the sign-off runs of runs 015 (base, build D) and
-016 (ECO revision) on the flow of commits dbe14d3 and 4867dc0; top figures from run 011
+016 (ECO revision) on the flow of commits dbe14d3 and 798a7ab; top figures from run 011
 (commit bee9791) unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
