@@ -1,0 +1,86 @@
+.. ----------------------------------------------------------------------------
+.. 017-top-third-pass.rst  Top tree, port hold margin and incremental ECO
+.. ----------------------------------------------------------------------------
+
+===========================================================
+Run 017: top, designed clock tree and incremental hold ECO
+===========================================================
+
+Two builds of the top from placement, at 8 threads. Build A ran on the
+views of run 015's build B and was stopped after global routing. Build B
+(flow of commit 87c71c7 for the tree and margins, 4867dc0 for the ECO stage)
+ran through routing on the views of run 015's build C, and from the hold ECO
+on with those of build D, which differ from them by 0.3 ps at most in their
+arcs and are the ones that sign-off reads.
+
+1. Clock tree
+=============
+
+The stock builder balanced the clock gates' branches against the free
+registers only coarsely, and run 011 left 101.4 ps of register skew and a
+pixel-feed register at 73.6 ps of clock slew on a 75 um leaf. The tree is now
+built from the floorplan (specification, section 6.6): the leaves of the
+builder are kept and cut where they are wider than 30 um,
+each clock has a ``BUFx24`` root at its pin and a trunk to the middle of the
+spine, the free registers' tree groups twelve leaves a driver, each gate
+drives its own ``BUFx24``, and every branch is padded up to the partitions'
+register arrival. The tree-stage figures (placement estimates, SS) are given
+in the table below.
+
+=========================================  ===========  ===========  ===========
+Figure                                     011          017 A        017 B
+=========================================  ===========  ===========  ===========
+Register skew, clk                         101.4 ps     64.4 ps      74.6 ps
+Latest register, clk                       507.1 ps     522.9 ps     531.1 ps
+Register skew / insertion, hclk            16.8 / 231.8 7.4 / 287.6  7.4 / 287.6
+Partition registers (pin + internal, SS)   n/a          487.7 ps     484.6 ps
+=========================================  ===========  ===========  ===========
+
+A second tree stage of build B's placement on the final partition views
+(run by mistake, and not routed) gave 65.5 ps and 521.3 ps, with the
+partitions' registers at 485.1 ps. The skew falls by a quarter to a third,
+and the insertion stays where the
+partitions put it: their registers sit 255 ps (the partition view's
+internal latency at SS) after clock pins that the branch reaches some 230 ps
+after the top's pin on placement estimates. The insertion target of 300 ps is
+therefore out of reach with this floorplan, and the record of attempts is
+the stock tree (run 011), 30 um clusters (run 011, 160 ps of skew) and this
+tree.
+
+2. Port hold margin
+===================
+
+The constraints now take an extra hold margin on input ports while the tree
+stage repairs hold (``::port_hold_margin``, which sign-off never sets). At
+30 ps (build A) the repair put a 100 ps ``BUFx2`` on ``st_ready``, which also
+feeds early store-port registers, and left -36.7 ps of setup at the tree and
+-56.4 ps at global route::
+
+    -28.0 1327.0   clock uncertainty
+     ... u_store_port.outstanding[1]$_SDFF_PN0_/D
+    -36.7   slack (VIOLATED)
+
+Build B uses 10 ps and repairs setup once more after hold. It reached +10.5
+ps of setup and +12.9 ps of hold at the tree (4,985 hold buffers) and +1.7 /
+-8.3 ps at global route.
+
+3. Hold ECO
+===========
+
+The routed database read +35.0 ps of setup and -12.1 ps of hold (245
+endpoints, most of them partition outputs to the drain capture registers,
+which the early derate of run 012 now times 8 to 14 ps harder). The ECO
+stage (``flow/top/eco.tcl``) reads the parasitics of its own extraction
+session, repairs hold to 10 ps and routes only the nets that it changed.
+Its first try added 252 hold buffers and stopped in the third router
+iteration on a pin it had not touched::
+
+    [ERROR DRT-1231] Pin u_pixel_feed.pix_data\[343\]$_DFF_P_/SE does not have access point
+
+The stage now writes such a pin to a file and runs again with that pin's net
+routed as part of the ECO (three tries at most).
+
+4. Results
+==========
+
+Pending: the second try, the finish stage and the sign-off run.
