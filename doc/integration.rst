@@ -331,7 +331,8 @@ Note that on the base revision CLEAR_ON_START must stay 1, because a tile
 started without the clear adds to the previous tile's sums. The start rules
 are given in the interface specification, section 5 (Starting a tile) and
 section 6 (AHB-Lite slave), and the ECO revision's first update in the
-specification, section 3.4 (Clear and drain).
+specification, section 3.5 (First update in the ECO revision). A 31 x 31
+tile of the ECO revision without the clear takes 33,957 cycles (run 016).
 
 
 10. Hand-off views
@@ -396,7 +397,8 @@ misses at the chip level.
 11. Open misses
 ===============
 
-The misses that stand at the time of writing are listed in the table below.
+The misses that stand on the last sign-off run of each level are listed in the
+table below.
 None of them changes the outline, pins or supply.
 
 ============================  ====================================================  ========
@@ -407,14 +409,10 @@ Top hold                      ``ld_data[10]`` to ``u_load_port.write_data[10]`` 
                               both modes, with the minimum input delay of 0
 Top clock-pin slew            ``u_pixel_feed.pix_data[143]`` at 73.6 ps at TT       011
                               against 60 ps
-Flat timing of the hierarchy  hold misses by 20.0 ps (func, SS) and 8.7 ps (FF),    011
-                              on paths not yet read
-Clock insertion               latest register at 311.6 ps in the partition and      010, 011
-                              507.1 ps in the top, against the project's 300 ps,
-                              and 101.4 ps of register skew in the top against
-                              47.2 ps
-ECO revision                  not yet built or signed off, and its testbench run
-                              with width-1 and width-2 tiles is not written
+Clock insertion, top          latest register at 507.1 ps and 101.4 ps of register  011
+                              skew against the project's 300 ps and 47.2 ps
+ECO revision of the top       not yet signed off; the ECO partition is signed off   016
+                              (``SIGNOFF PASS galeras_part_eco``)
 ============================  ====================================================  ========
 
 The hold miss is on an input path, so a chip path that delivers
