@@ -174,10 +174,16 @@ $(T)/5_3_eco.digest: $(T)/5_route.odb flow/top/extract.tcl flow/top/eco.tcl flow
 	$(call digest,$(SIGNOFF_MODE) $(ECO_HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(T)/5_3_eco.odb: $(T)/5_3_eco.digest
 	$(call run,$(T)/logs/5_3_extract.log,$(OPENROAD) flow/top/extract.tcl)
-	@rm -f $(T)/5_3_eco_pins.txt
-	$(call eco_tries,$(T)/logs/5_3_eco.log,$(OPENROAD) flow/top/eco.tcl)
-	@cat $(T)/reports/5_3_eco_before.txt | grep -E "^(Before|worst|tns)"
-	@cat $(T)/reports/5_3_eco_after.txt | grep -E "^(After|worst|tns)"
+	@rm -f $(T)/5_3_eco_pins.txt $(T)/5_3_eco.done
+	$(call eco_tries,$(T)/logs/5_3_eco_1.log,env ECO_ROUND=1 $(OPENROAD) flow/top/eco.tcl)
+	@for round in 2 3; do \
+	    [ -f $(T)/5_3_eco.done ] && break; \
+	    rm -f $(T)/5_3_eco_pins.txt; \
+	    echo "galeras: 5_3_eco.odb, round $$round"; \
+	    env ECO_ROUND=$$round $(OPENROAD) flow/top/eco.tcl > $(T)/logs/5_3_eco_$$round.log 2>&1 || \
+	        { tail -n 40 $(T)/logs/5_3_eco_$$round.log; exit 1; }; \
+	done
+	@grep -E "^(After|worst|tns)" $(T)/reports/5_3_eco_after.txt
 
 # ------------------------------------------------------------------------------
 # Finish

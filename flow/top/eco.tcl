@@ -14,7 +14,20 @@ source flow/top/routing_view.tcl
 source flow/common/eco_route.tcl
 set ::clock_tree_built 1
 set eco_corners {SS FF}
-load_stage $build_dir/5_route.odb $eco_corners
+
+# Each round is a session of its own. The first starts from the routed
+# database and the parasitics of the extraction stage, and each later one
+# from the database and parasitics that the round before it wrote.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+    set start_odb  $build_dir/5_route.odb
+    set start_spef $build_dir/5_route.spef
+} else {
+    set start_odb  $build_dir/5_3_eco.odb
+    set start_spef $build_dir/5_3_eco_after.spef
+}
+file delete $build_dir/5_3_eco.done
+load_stage $start_odb $eco_corners
 
 set reports $build_dir/reports
 set block   [ord::get_db_block]
@@ -40,18 +53,22 @@ proc slack_report {file title} {
     puts [exec grep -E "^(Before|After|worst|tns)" $file]
 }
 
-read_parasitics $build_dir/5_route.spef
-slack_report $reports/5_3_eco_before.txt "Before the ECO"
+read_parasitics $start_spef
+slack_report $reports/5_3_eco_before_$round.txt "Before ECO round $round"
 
 # A routed database that already holds goes on unchanged.
 unset_case_analysis $test_controls
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 if {$worst_hold >= 0} {
-    puts [format "ECO: worst hold slack %.1f ps with the test controls free, no repair" $worst_hold]
-    write_db $build_dir/5_3_eco.odb
-    file copy -force $build_dir/5_route.spef $build_dir/5_3_eco_after.spef
-    slack_report $reports/5_3_eco_after.txt "After the ECO (no repair needed)"
+    puts [format "ECO: round %d, worst hold slack %.1f ps with the test controls free, no repair" \
+        $round $worst_hold]
+    if {$round == 1} {
+        write_db $build_dir/5_3_eco.odb
+        file copy -force $start_spef $build_dir/5_3_eco_after.spef
+    }
+    slack_report $reports/5_3_eco_after.txt "After ECO round $round (no repair needed)"
+    close [open $build_dir/5_3_eco.done w]
     exit
 }
 
@@ -74,7 +91,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 2 \
     -max_buffer_percent 2 -verbose
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 set added [expr {[llength [$block getInsts]] - $cells_before}]
-puts "ECO: $added hold buffers"
+puts "ECO: round $round, $added hold buffers"
 
 set result [eco_finish $snapshot $reports/5_3_eco_drc.rpt use_partition_view \
     -droute_end_iter 64]
@@ -89,4 +106,4 @@ write_db $build_dir/5_3_eco.odb
 extract_parasitics -ext_model_file $rules
 write_spef $build_dir/5_3_eco_after.spef
 read_parasitics $build_dir/5_3_eco_after.spef
-slack_report $reports/5_3_eco_after.txt "After the ECO ($added hold buffers)"
+slack_report $reports/5_3_eco_after.txt "After ECO round $round ($added hold buffers)"
