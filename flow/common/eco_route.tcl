@@ -117,7 +117,9 @@ proc eco_overlaps {x1 y1 x2 y2 boxes} {
     return [lsort -integer -index 0 $spans]
 }
 
-# Plain fillers from x1 to x2, two sites at a time, then one
+# Plain fillers from x1 to x2, two sites at a time, then one. A later ECO
+# round must set ::eco_fill_prefix apart, or its names meet the fillers of
+# the round before.
 proc eco_fill_span {x1 x2 y orient status flavour} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
@@ -125,7 +127,9 @@ proc eco_fill_span {x1 x2 y orient status flavour} {
     while {$x1 < $x2} {
         set wide [$db findMaster FILLER_ASAP7_75t_$flavour]
         set master [expr {$x2 - $x1 >= [$wide getWidth] ? $wide : [$db findMaster FILLERxp5_ASAP7_75t_$flavour]}]
-        set inst [odb::dbInst_create $block $master ECO_FILL_[incr ::eco_fill_index]]
+        set prefix [expr {[info exists ::eco_fill_prefix] ? $::eco_fill_prefix : "ECO_FILL"}]
+        set name ${prefix}_[incr ::eco_fill_index]
+        set inst [odb::dbInst_create $block $master $name]
         $inst setOrient $orient
         $inst setLocation $x1 $y
         $inst setPlacementStatus $status

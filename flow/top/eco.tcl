@@ -83,6 +83,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 use_routing_view
 set ::eco_pin_file $build_dir/5_3_eco_pins.txt
+set ::eco_fill_prefix ECO${round}_FILL
 set snapshot [eco_begin]
 
 set cells_before [llength [$block getInsts]]
