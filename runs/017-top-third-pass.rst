@@ -32,7 +32,7 @@ Figure                                     011          017 A        017 B
 =========================================  ===========  ===========  ===========
 Register skew, clk                         101.4 ps     64.4 ps      74.6 ps
 Latest register, clk                       507.1 ps     522.9 ps     531.1 ps
-Register skew / insertion, hclk            16.8 / 231.8 7.4 / 287.6  7.4 / 287.6
+Register skew / insertion, hclk            16.8/231.8   7.4/287.6    7.4/287.6
 Partition registers (pin + internal, SS)   n/a          487.7 ps     484.6 ps
 =========================================  ===========  ===========  ===========
 
@@ -78,9 +78,43 @@ iteration on a pin it had not touched::
     [ERROR DRT-1231] Pin u_pixel_feed.pix_data\[343\]$_DFF_P_/SE does not have access point
 
 The stage now writes such a pin to a file and runs again with that pin's net
-routed as part of the ECO (three tries at most).
+routed as part of the ECO (three tries at most). The second try added the
+same 252 buffers, routed 911 nets (421 of them kept nets over new cells) in
+six iterations and 17.7 minutes, and kept every other wire but 24 clock nets
+of one load (re-encoded, shapes not compared)::
 
-4. Results
+    [INFO DRT-0199]   Number of violations = 2179.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO: 911 nets routed, 0 left open, 32584 other wires equal, 24 differ
+
+The rerouted nets moved other hold paths, so the extracted result still
+misses, on fewer endpoints, as the table below gives.
+
+=========================================  ===========  ===========
+Figure (SS and FF, func)                   Routed       ECO round 1
+=========================================  ===========  ===========
+Setup                                      +35.0 ps     +15.8 ps
+Hold, worst                                -12.1 ps     -18.6 ps
+Hold, total negative slack                 -672.4 ps    -50.7 ps
+=========================================  ===========  ===========
+
+The worst path after round 1 is ``scan_in[53]`` to
+``u_sequencer.stage_clear[3]`` at SS, then two configuration-copy paths into
+``g_requant[3]`` at FF (-14.7, -13.3 ps) and one ``hclk`` path (-4.9 ps).
+
+A second round, from round 1's database and parasitics, added 33 buffers and
+routed to 0 violations in 14.8 minutes, but left 50 of its 134 nets without
+a wire::
+
+    ECO: 134 nets routed, 50 left open, 33418 other wires equal, 0 differ
+
+Round 1's database keeps global-route guides only on the nets that it routed,
+so the incremental global route of a later round starts without the guides
+of most nets. The stage stops on open nets, and round 2's database was not
+written. A later round needs a global route of the whole design first.
+
+4. Not run
 ==========
 
-Pending: the second try, the finish stage and the sign-off run.
+The finish stage, the GDS, the sign-off run and ``make checks`` were not run
+on this build, so run 011 remains the top's last sign-off run.

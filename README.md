@@ -62,9 +62,13 @@ Open:
 - The top has not been signed off on this commit's flow: a designed clock
   tree (trunk, grouped leaves and padded branches, specification section
   6.6), a 10 ps extra hold margin on input ports at the tree, an early derate
-  of 0.91 on the partition's arcs (run 012) and the incremental hold ECO.
-  Its routing had reached +35.0 ps of setup and -12.1 ps of hold before the
-  ECO. Run 011's two pending rows stand until that run.
+  of 0.91 on the partition's arcs (run 012) and the incremental hold ECO in
+  rounds. Routed, it read +35.0 ps of setup and -12.1 ps of hold; the first
+  ECO round (252 buffers, 911 nets routed again, every other wire kept) left
+  -18.6 ps on a few new paths with setup at +15.8 ps, and a second round
+  left 50 nets open because the first round's database keeps global-route
+  guides only on the nets it routed (run 017). Finish, sign-off and `make
+  checks` of this build were not run, and run 011's two pending rows stand.
 - The top's clock insertion target cannot be met: its registers must meet
   the partitions' registers, which lie about 230 ps (the partition's mean
   internal latency at SS) after a partition clock pin that the branch
