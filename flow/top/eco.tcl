@@ -82,6 +82,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 use_routing_view
+
+# A routed database keeps global-route guides only on the nets that the
+# round before it routed, and the incremental global route needs them on
+# every net (run 017's second round left 50 nets open), so a later round
+# routes the whole design globally first.
+if {$round > 1} {
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $reports/5_3_eco_congestion_$round.rpt
+}
 set ::eco_pin_file $build_dir/5_3_eco_pins.txt
 set ::eco_fill_prefix ECO${round}_FILL
 set snapshot [eco_begin]
