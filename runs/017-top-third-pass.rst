@@ -111,7 +111,8 @@ a wire::
 Round 1's database keeps global-route guides only on the nets that it routed,
 so the incremental global route of a later round starts without the guides
 of most nets. The stage stops on open nets, and round 2's database was not
-written. A later round needs a global route of the whole design first.
+written. A later round now routes the whole design globally before its
+incremental route (commit d92c342); that stage has not been run.
 
 4. Not run
 ==========

@@ -67,8 +67,10 @@ Open:
   ECO round (252 buffers, 911 nets routed again, every other wire kept) left
   -18.6 ps on a few new paths with setup at +15.8 ps, and a second round
   left 50 nets open because the first round's database keeps global-route
-  guides only on the nets it routed (run 017). Finish, sign-off and `make
-  checks` of this build were not run, and run 011's two pending rows stand.
+  guides only on the nets it routed (run 017). Later rounds now route the
+  whole design globally first, which has not been run. Finish, sign-off and
+  `make checks` of this build were not run, and run 011's two pending rows
+  stand.
 - The top's clock insertion target cannot be met: its registers must meet
   the partitions' registers, which lie about 230 ps (the partition's mean
   internal latency at SS) after a partition clock pin that the branch
