@@ -299,7 +299,9 @@ include flow/test.mk
 # Sign-off of both levels
 # ------------------------------------------------------------------------------
 # make signoff: the partition from RTL to GDS and its hand-off views, the top
-# on those views to GDS, the ECO revision of both on the base's databases,
+# on those views to GDS, the ECO revision of both on the base's databases
+# (the base top and the ECO partition run side by side, as neither reads the
+# other; the top's make output lands in build/signoff/logs/make_top.log),
 # the sign-off command on each level of each revision (the partition first,
 # since the top's run reads its verdict), then the project's own checks.
 # Every step runs even when an earlier one fails; the target fails if any of
@@ -313,9 +315,12 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=$(THREADS) final views || status=1; \
-	$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) finish || status=1; \
+	{ $(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) finish \
+	    > $(SIGNOFF_LOGS)/make_top.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/make_top.rc; } & \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) eco-synth || status=1; \
 	$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=$(THREADS) eco-part eco-views || status=1; \
+	wait; cat $(SIGNOFF_LOGS)/make_top.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/make_top.rc)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) eco-top || status=1; \
 	for level in galeras_part galeras galeras_part_eco galeras_eco; do \
 	    signoff run signoff/$$level.toml --out build/signoff/$$level > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
