@@ -363,11 +363,23 @@ File                             Content
 
 The base revision is built by the flow, which reruns a stage only when the
 content of its inputs has changed, so a complete build is not run again.
-Another revision is built with ``make handoff REVISION=NAME
-REVISION_BUILD=FOLDER``, which reads both levels from ``FOLDER/galeras_part``
-and ``FOLDER/galeras`` after the rule ``handoff-levels-NAME`` has brought
-them up to date. The ECO revision adds its ECO script, its equivalence result and
-its count of moved cells, listed in ``HANDOFF_EXTRAS``.
+Another revision is built with ``make handoff REVISION=NAME``, which reads
+both levels from ``REVISION_BUILD/galeras_part`` and
+``REVISION_BUILD/galeras`` after the rule ``handoff-levels-NAME`` has brought
+them up to date.
+
+``make handoff REVISION=eco`` (after ``make signoff``) reads both levels from
+``build/eco/``: the ECO partition's views are written from its own database,
+and the ECO top's Liberty and resolved SDC are timed on the top's layout with
+the ECO partition's views. Beside the two level folders it hands off the ECO
+script (``galeras_part.patch``, ``eco_logic.py``, ``eco_place.py``,
+``eco_route.tcl`` of the partition and the common one), the ECO's own
+reports (logic, placement with each new cell's position, scan chains with
+their order and length), and ``eco_result.txt``: the equivalence result, the
+frozen-layout result and the counts of moved, added, removed and resized
+cells, copied by ``tools/eco_result.py`` from the report of the ECO
+partition's sign-off run, which stops the hand-off when that report or one
+of its entries is missing.
 
 The collection stops when a view is missing or older than its level's
 database. The collected views are then checked against each other, and

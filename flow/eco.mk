@@ -55,7 +55,8 @@ ECO_FINAL = $(ECO_PART)/final.odb $(ECO_PART)/final.def $(ECO_PART)/final.v $(EC
 ECO_VIEWS = $(ECO_PART)/views/galeras_part.lef $(ECO_PART)/views/galeras_part_SS.lib \
             $(ECO_PART)/views/galeras_part_TT.lib $(ECO_PART)/views/galeras_part_FF.lib \
             $(ECO_PART)/views/galeras_part.v $(ECO_PART)/views/galeras_part.spef \
-            $(ECO_PART)/views/galeras_part.sdc
+            $(ECO_PART)/views/galeras_part.sdc $(ECO_PART)/views/galeras_part_func.sdc \
+            $(ECO_PART)/views/galeras_part_shift.sdc
 
 eco-part:  $(ECO_FINAL) $(ECO_PART)/final.gds
 eco-views: $(ECO_VIEWS)
@@ -97,6 +98,8 @@ $(ECO_PART)/views/galeras_part.lef: $(ECO_PART)/final.odb flow/part/abstract.tcl
 	$(call run,$(ECO_PART)/logs/7_abstract_lef.log,env BUILD_DIR=$(ECO_PART) ABSTRACT=lef $(OPENROAD) flow/part/abstract.tcl)
 $(ECO_PART)/views/galeras_part_%.lib: $(ECO_PART)/final.odb $(ECO_PART)/final.spef flow/part/abstract.tcl $(TIMING_INPUTS)
 	$(call run,$(ECO_PART)/logs/7_abstract_$*.log,env BUILD_DIR=$(ECO_PART) ABSTRACT=$* $(OPENROAD) flow/part/abstract.tcl)
+$(ECO_PART)/views/galeras_part_%.sdc: $(ECO_PART)/final.odb $(ECO_PART)/final.spef flow/part/abstract.tcl $(TIMING_INPUTS)
+	$(call run,$(ECO_PART)/logs/7_sdc_$*.log,env BUILD_DIR=$(ECO_PART) ABSTRACT=sdc SIGNOFF_MODE=$* $(OPENROAD) flow/part/abstract.tcl)
 $(ECO_PART)/views/galeras_part.v: $(ECO_PART)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
@@ -123,6 +126,35 @@ ECO_TOP_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(ECO_DIR)/galeras_part/final.gds
 
 eco-top: $(ECO_TOP)/final.odb $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/final.gds
+
+# Hand-off views of the ECO top: its own abstract, and Liberty and resolved
+# SDC timed on the copied layout with the ECO partition's views.
+ECO_TOP_VIEWS = $(ECO_TOP)/views/galeras.lef $(ECO_TOP)/views/galeras_SS.lib \
+                $(ECO_TOP)/views/galeras_TT.lib $(ECO_TOP)/views/galeras_FF.lib \
+                $(ECO_TOP)/views/galeras.v $(ECO_TOP)/views/galeras.spef \
+                $(ECO_TOP)/views/galeras_func.sdc $(ECO_TOP)/views/galeras_shift.sdc
+ECO_TOP_ENV   = BUILD_DIR=$(ECO_TOP) PART_VIEWS=$(ECO_DIR)/galeras_part/views
+ECO_PART_LIBS = $(ECO_DIR)/galeras_part/views/galeras_part_SS.lib \
+                $(ECO_DIR)/galeras_part/views/galeras_part_TT.lib \
+                $(ECO_DIR)/galeras_part/views/galeras_part_FF.lib
+ECO_TOP_TIMING_INPUTS = $(filter-out $(PART_LIBS),$(TOP_TIMING_INPUTS)) $(ECO_PART_LIBS)
+
+.PHONY: eco-top-views
+eco-top-views: $(ECO_TOP_VIEWS)
+
+$(ECO_TOP)/views/galeras.lef: $(ECO_TOP)/final.odb flow/top/abstract.tcl
+	$(call run,$(ECO_TOP)/logs/7_abstract_lef.log,env $(ECO_TOP_ENV) ABSTRACT=lef $(OPENROAD) flow/top/abstract.tcl)
+$(ECO_TOP)/views/galeras_%.sdc: $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef flow/top/abstract.tcl $(ECO_TOP_TIMING_INPUTS)
+	$(call run,$(ECO_TOP)/logs/7_sdc_$*.log,env $(ECO_TOP_ENV) ABSTRACT=sdc SIGNOFF_MODE=$* $(OPENROAD) flow/top/abstract.tcl)
+$(ECO_TOP)/views/galeras_%.lib: $(ECO_TOP)/views/galeras_func.sdc $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef \
+                                flow/top/abstract.tcl $(ECO_TOP_TIMING_INPUTS)
+	$(call run,$(ECO_TOP)/logs/7_abstract_$*.log,env $(ECO_TOP_ENV) ABSTRACT=$* $(OPENROAD) flow/top/abstract.tcl)
+$(ECO_TOP)/views/galeras.v: $(ECO_TOP)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(ECO_TOP)/views/galeras.spef: $(ECO_TOP)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
 # The base is named by its full path, as for the partition.
 $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/%: $(CURDIR)/$(T)/%

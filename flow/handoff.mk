@@ -11,7 +11,7 @@ HANDOFF_VIEWS   = .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc
 # Files that a revision hands off beside its views, copied as they are
 HANDOFF_EXTRAS ?=
 
-.PHONY: handoff handoff-levels-base
+.PHONY: handoff handoff-levels-base handoff-levels-eco
 
 # ------------------------------------------------------------------------------
 # Levels of each revision
@@ -23,6 +23,25 @@ HANDOFF_EXTRAS ?=
 handoff-levels-base:
 	@$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=$(THREADS) final views
 	@$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) finish views
+
+# The ECO revision (make handoff REVISION=eco) takes both levels from the ECO
+# build folder, after the base's, and hands off beside them the ECO's scripts,
+# its equivalence result and its count of moved and added cells.
+ifeq ($(REVISION),eco)
+REVISION_BUILD  = build/eco
+HANDOFF_EXTRAS  = eco/galeras_part.patch flow/part/eco_logic.py flow/part/eco_place.py \
+                  flow/part/eco_route.tcl flow/common/eco_route.tcl \
+                  build/eco/galeras_part/reports/eco_1_logic.txt \
+                  build/eco/galeras_part/reports/eco_2_place.txt \
+                  build/eco/galeras_part/reports/scan_chains.txt
+# The equivalence result and the moved, added and resized cells, as the ECO
+# partition's sign-off run reported them (make signoff runs it)
+HANDOFF_SIGNOFF = build/signoff/galeras_part_eco/report.json
+endif
+handoff-levels-eco: handoff-levels-base
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) eco-synth
+	@$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=$(THREADS) eco-part eco-views
+	@$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) eco-top eco-top-views
 
 # ------------------------------------------------------------------------------
 # Collection
@@ -44,6 +63,7 @@ handoff: handoff-levels-$(REVISION)
 	    cp $(foreach view,$(HANDOFF_VIEWS),$$source/views/$${level}$(view)) $(HANDOFF_DIR)/$$level/; \
 	done
 	@$(if $(HANDOFF_EXTRAS),cp $(HANDOFF_EXTRAS) $(HANDOFF_DIR)/)
+	@$(if $(HANDOFF_SIGNOFF),python3 tools/eco_result.py $(HANDOFF_SIGNOFF) > $(HANDOFF_DIR)/eco_result.txt)
 	@python3 tools/check_handoff.py $(HANDOFF_DIR) > build/handoff/$(REVISION).check.log \
 	    || { grep FAIL build/handoff/$(REVISION).check.log; exit 1; }
 	@tail -n 1 build/handoff/$(REVISION).check.log
