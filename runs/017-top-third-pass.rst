@@ -108,11 +108,37 @@ a wire::
 
     ECO: 134 nets routed, 50 left open, 33418 other wires equal, 0 differ
 
-Round 1's database keeps global-route guides only on the nets that it routed,
-so the incremental global route of a later round starts without the guides
-of most nets. The stage stops on open nets, and round 2's database was not
-written. A later round now routes the whole design globally before its
-incremental route (commit d92c342); that stage has not been run.
+Round 1's database keeps global-route guides only on the nets that it routed
+(``eco_finish`` clears the guides of every kept net before the detailed
+route), and the 50 open nets were kept nets freed under new cells, which
+the router leaves open without guides. The stage stops on open nets, and
+round 2's database was not written.
+
+A full global route before the round (commit d92c342) does not help: on
+round 1's database the global router routed 5 nets and passed over every
+net that already had a wire::
+
+    [INFO GRT-0014] Routed nets: 5
+
+A later round now gives every routed net without guides the guides of its
+own wire, widened by one global-routing cell on each side
+(``guides_from_wires`` in ``flow/top/eco.tcl``; 841,728 guides on 32,506
+nets in 13 s). Round 2 then added the same 33 buffers and routed all of its
+nets in 20.7 minutes, with every other wire kept::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO: 134 nets routed, 0 left open, 33418 other wires equal, 0 differ
+
+=========================================  ===========  ===========
+Figure (SS and FF, func)                   ECO round 1  ECO round 2
+=========================================  ===========  ===========
+Setup                                      +15.8 ps     +15.8 ps
+Hold, worst                                -18.6 ps     +2.0 ps
+Hold, total negative slack                 -50.7 ps     0.0 ps
+=========================================  ===========  ===========
+
+The worst hold paths after round 2 are partition outputs into the drain
+capture registers at FF (+2.0 to +2.4 ps).
 
 4. Not run
 ==========
