@@ -125,7 +125,26 @@ ECO_TOP     = $(ECO_DIR)/galeras
 ECO_TOP_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(ECO_DIR)/galeras_part/final.gds
 
-eco-top: $(ECO_TOP)/final.odb $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/final.gds
+eco-top: $(ECO_TOP)/final.odb $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/final.gds \
+         $(ECO_TOP)/reports/frozen.txt
+
+# The copy holds only while the ECO partition keeps the base's abstract, and
+# sign-off's frozen check cannot judge it, because its start would be the
+# final layout itself. This comparison stands in: every final file of the
+# ECO top against the base's, and the two partition abstracts.
+BASE_PART_LEF ?= build/galeras_part/views/galeras_part.lef
+ECO_PART_LEF  ?= $(ECO_DIR)/galeras_part/views/galeras_part.lef
+$(ECO_TOP)/reports/frozen.txt: $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v \
+                               $(ECO_TOP)/final.spef $(BASE_PART_LEF) $(ECO_PART_LEF)
+	@mkdir -p $(@D)
+	@for pair in "$(T)/final.odb $(ECO_TOP)/final.odb" "$(T)/final.def $(ECO_TOP)/final.def" \
+	             "$(T)/final.v $(ECO_TOP)/final.v" "$(T)/final.spef $(ECO_TOP)/final.spef" \
+	             "$(BASE_PART_LEF) $(ECO_PART_LEF)"; do \
+	    if cmp -s $$pair; then echo "PASS: same content, $$pair"; else echo "FAIL: content differs, $$pair"; fi; \
+	done > $@.next
+	@cat $@.next
+	@if grep -q "^FAIL" $@.next; then rm -f $@.next; exit 1; fi
+	@mv $@.next $@
 
 # Hand-off views of the ECO top: its own abstract, and Liberty and resolved
 # SDC timed on the copied layout with the ECO partition's views.
