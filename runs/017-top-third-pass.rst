@@ -140,8 +140,40 @@ Hold, total negative slack                 -50.7 ps     0.0 ps
 The worst hold paths after round 2 are partition outputs into the drain
 capture registers at FF (+2.0 to +2.4 ps).
 
-4. Not run
-==========
+4. Sign-off of this build
+=========================
 
-The finish stage, the GDS, the sign-off run and ``make checks`` were not run
-on this build, so run 011 remains the top's last sign-off run.
+After round 2 the build was finished and streamed, and ``signoff run
+signoff/galeras.toml`` ran on it (with run 015's partition sign-off folder of
+the same build). Every timing and layout check passed, and both pending rows
+of run 011 now have nothing under them::
+
+    fail pending/hold/*: nothing fails under the pending row galeras:slack:hold/*: remove the row
+    fail pending/slew/*: nothing fails under the pending row galeras:clocks:slew/*: remove the row
+    SIGNOFF FAIL galeras (not signed off): 26 passed; failed: slack, clocks, levels, record
+
+Both rows were removed. The other two failures come from the build rather
+than the design. ``levels`` found no partition run on this partition GDS,
+which had been streamed again after run 015's sign-off. ``record`` read
+55.2 mW against run 011's 220.0 mW, because the partitions' power is counted
+from their own run, which ``levels`` did not find here. The figures were
+setup +15.9 ps, hold +2.0 ps and 22,594 timed endpoints.
+
+On the same build, ``tools/flat_timing.py`` passed in both modes at SS and
+FF (func: setup +15.9 ps at SS, hold +10.7 ps at SS and +2.1 ps at FF), and
+``tools/check_targets.py`` passed 12 of 13 targets. The miss is the top's
+``clk`` tree, with 73.0 ps of register skew and 489.6 ps of insertion on the
+routed clock.
+
+The ECO revision's top (``make LEVEL=galeras eco-top``) on this build is the
+base top's database unchanged, because the ECO partition's abstract is the
+base's byte for byte. ``signoff run signoff/galeras_eco.toml`` passed 29
+checks, timing with the ECO partition's views included, and stopped on two::
+
+    error run: frozen.start is the final layout itself
+    error run: runs/signoff.csv has no row for galeras_eco: run once with --record, and commit it
+
+The first is listed in ``signoff/pending`` as a fault of the command, and
+``make eco-top`` now compares every final file of the ECO top and the two
+abstracts with the base instead (it fails on an abstract with an altered
+outline). The second needs a recorded run.

@@ -35,7 +35,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 014  galeras_part, incremental ECO       ECO route      +43.3     0         +4.9       n/a       0    n/a
 015  galeras_part, rebuilt clock tree    sign-off       +41.3     0         +5.4       0         0    4,786
 016  galeras_part, functional ECO        sign-off       +39.2     0         +2.9       0         0    4,798
-017  galeras, tree, port margin, ECO     ECO round 1    +15.8     0         -18.6      0         0    n/a
+017  galeras, tree, port margin, ECO     sign-off       +15.9     0         +2.0       0         0    4,504
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
