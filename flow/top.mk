@@ -68,7 +68,7 @@ place:     $(T)/3_place.odb $(T)/place.png
 cts:       $(T)/4_cts.odb
 groute:    $(T)/5_1_grt.odb
 route:     $(T)/5_route.odb
-eco:       $(T)/5_3_eco.odb
+eco:       $(T)/5_3_eco.odb $(T)/5_4_opens.odb
 finish:    $(T)/final.odb $(T)/final.gds $(T)/route.png
 views:     $(T)/views/galeras.lef $(T)/views/galeras_SS.lib $(T)/views/galeras_TT.lib \
            $(T)/views/galeras_FF.lib $(T)/views/galeras.v $(T)/views/galeras.spef \
@@ -185,10 +185,18 @@ $(T)/5_3_eco.odb: $(T)/5_3_eco.digest
 	done
 	@grep -E "^(After|worst|tns)" $(T)/reports/5_3_eco_after.txt
 
+# Nets that the hold ECO left without wires
+$(T)/5_4_opens.digest: $(T)/5_3_eco.odb flow/top/opens.tcl flow/top/routing_view.tcl \
+                       flow/common/eco_route.tcl $(TOP_TIMING_INPUTS) FORCE
+	$(call digest,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+$(T)/5_4_opens.odb: $(T)/5_4_opens.digest
+	$(call run,$(T)/logs/5_4_opens.log,$(OPENROAD) flow/top/opens.tcl)
+	@grep -E "^OPENS" $(T)/logs/5_4_opens.log
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
-$(T)/final.digest: $(T)/5_3_eco.odb flow/top/finish.tcl flow/top/clock.tcl $(TOP_TIMING_INPUTS) FORCE
+$(T)/final.digest: $(T)/5_4_opens.odb flow/top/finish.tcl flow/top/clock.tcl $(TOP_TIMING_INPUTS) FORCE
 	$(call digest,$(SIGNOFF_MODE))
 $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/final.digest
 	$(call run,$(T)/logs/6_finish.log,$(OPENROAD) flow/top/finish.tcl)

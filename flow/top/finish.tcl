@@ -6,7 +6,7 @@ source flow/common/load.tcl
 source flow/top/views.tcl
 source flow/top/clock.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/5_3_eco.odb {SS TT FF}
+load_stage $build_dir/5_4_opens.odb {SS TT FF}
 
 set reports $build_dir/reports
 
