@@ -36,6 +36,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 015  galeras_part, rebuilt clock tree    sign-off       +41.3     0         +5.4       0         0    4,786
 016  galeras_part, functional ECO        sign-off       +39.2     0         +2.9       0         0    4,798
 017  galeras, tree, port margin, ECO     sign-off       +15.9     0         +2.0       0         0    4,504
+018  both levels, both revisions        sign-off       +30.1     0         +2.1       0         0    4,531
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -65,3 +66,4 @@ The records below give the tool lines, the cause and the fix of each run.
    015-partition-clock-tree
    016-partition-eco
    017-top-third-pass
+   018-release

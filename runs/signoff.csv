@@ -13,6 +13,21 @@ galeras,setup_slack_ns,0.016806
 galeras,synth_cells,26234
 galeras,timed_endpoints,22594
 galeras,wire_length_um,340564
+galeras_eco,bench_tile31_clear_cycles,34076
+galeras_eco,bench_tile31_cycles,33957
+galeras_eco,cell_area_um2,4531.04
+galeras_eco,core_area_um2,94711.7
+galeras_eco,die_area_um2,95914.5
+galeras_eco,excepted_endpoints,2384
+galeras_eco,exceptions,8
+galeras_eco,hold_slack_ns,0.002346
+galeras_eco,max_delays_ns,10.943
+galeras_eco,period_ns,0.943
+galeras_eco,power_mw,223.617
+galeras_eco,setup_slack_ns,0.030084
+galeras_eco,synth_cells,26234
+galeras_eco,timed_endpoints,22634
+galeras_eco,wire_length_um,342332
 galeras_part,bench_tile31_cycles,34076
 galeras_part,cell_area_um2,4785.67
 galeras_part,core_area_um2,14808.6

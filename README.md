@@ -11,77 +11,72 @@ store ports and a 32-bit AHB-Lite slave.
 
 ![Top level after routing](runs/galeras_route.png)
 
-The design is **not signed off**. The partition is signed off in both
-revisions: `SIGNOFF PASS galeras_part` (28 checks, run 015) and `SIGNOFF PASS
-galeras_part_eco` (29 checks, run 016), the second on a functional ECO of the
-first's routed database with no cell moved. The top of this commit has not
-been through a sign-off run. Its last run is run 011 (`SIGNOFF OPEN`, two
-misses in `signoff/pending`) on an earlier clock tree and partition. RTL was
-frozen at commit 5ec69cf with the partition outline fixed at 151.2 x 101.52
-um; one later change armed three assertions and left the logic as it was
-(see the specification, section RTL freeze).
+Release 1.0. The base revision is signed off: `SIGNOFF PASS galeras_part`
+(29 checks) and `SIGNOFF PASS galeras` (30 checks) from one `make signoff` in
+an empty build folder (run 018, last restarted at commit b2fe501), with scan
+shift, four-state reset and flat timing passing. The ECO revision passes at
+the partition (`SIGNOFF PASS galeras_part_eco`, 30 checks) and is `SIGNOFF
+OPEN` at the top, where only the frozen check is open on a fault of the
+command (see below). One project target misses: the top's clock insertion
+and register skew. RTL was frozen at commit 5ec69cf with the partition
+outline fixed at 151.2 x 101.52 um (see the specification, section RTL
+freeze).
 
 ## Targets and results
 
-Partition figures come from the sign-off runs of runs 015 (base, build D) and
-016 (ECO revision) on the flow of commits dbe14d3 and 798a7ab; top figures from run 011
-(commit bee9791) unless the row says otherwise.
+Figures come from the sign-off runs of run 018 (the release run) unless the
+row says otherwise. Partition figures equal those of runs 015 and 016.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | partition +41.3 ps (ECO +39.2), top +16.8 ps | 015, 016, 011 |
-| Hold, every corner | slack >= 0 | partition +5.4 ps (ECO +2.9), top -6.1 ps, one load-port input | 015, 016, 011 |
+| Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | partition +41.3 ps (ECO +39.2), top +30.1 ps | 018 |
+| Hold, every corner | slack >= 0 | partition +5.4 ps (ECO +2.9), top +2.1 ps | 018 |
 | Partition clock insertion and register skew | 300 ps, 47.2 ps | 273.7 ps, 39.7 ps (flow's routed clock report) | 015 |
-| Top clock insertion and register skew | 300 ps, 47.2 ps | 507.1 ps, 101.4 ps | 011 |
+| Top clock insertion and register skew | 300 ps, 47.2 ps | 489.8 ps, 74.9 ps (miss, three attempts) | 018 |
 | 31x31 four-channel tile | at most 34,500 cycles | 34,076 | bench `+test=workload` |
 | 31x31 tile, ECO revision without the clear | at most 34,500 cycles | 33,957 | 013, 016 |
 | Partition outline | 151.2 x 101.52 um, at most 15,350 um2 | 15,349.8 um2, 47.3% | 015 |
 | ECO cells moved | at most 2% of the partition | 0 moved, 78 added (21 flops, 57 gates) | 016 |
-| Cells, all levels | about 120,000 | 137,777 | 011 |
-| Routing | no violations | partition 0, top 0 | 015, 011 |
-| Static IR drop | 1.5% a level, 3% added | partition 0.79%, top 1.31% | 015, 011 |
-| Power, tile workload | reported | partition 41.3 mW (ECO 42.1 mW), top 220.0 mW | 015, 016, 011 |
+| Cells, all levels | about 120,000 | 137,777 | 018 |
+| Routing | no violations | partition 0, top 0 | 018 |
+| Static IR drop | 1.5% a level, 3% added | partition 0.79%, top 1.31% | 018 |
+| Power, tile workload | reported | partition 41.3 mW (ECO 42.1 mW), top 220.5 mW | 018 |
 | Mutants | 85%, 70% in control | partition 93.3% / 85.0%, top 100% / 90.0% | 010, 011 |
 | Coverage | 90% lines and branches | partition 100% / 100%, top 99.2% / 98.2% | 015, 011 |
-| Sign-off | SIGNOFF PASS | partition PASS, partition ECO PASS, top OPEN (run 011) | 015, 016, 011 |
+| Sign-off | SIGNOFF PASS | partition PASS, top PASS, partition ECO PASS, top ECO OPEN (frozen, tool fault) | 018 |
 
 ## What is closed and what is open
 
 Closed: specification, interface and review table, model, RTL (frozen),
-bench, mutants and coverage in CI, the partition's sign-off in both
-revisions, its clock tree (rebuilt above the builder's leaves, under both
-clock targets), the post-route hold ECO stages of both levels that route only
-the nets they change (`flow/common/eco_route.tcl`, run 014), the functional
-ECO of the partition (`make eco-part`, equivalence proved, run 016), the
-flat-timing check (it now reads what the top's sign-off reads, run 012), the
-scan-shift and four-state checks, the base revision's hand-off views (`make
-handoff`) and the integration notes (`doc/integration.rst`).
+bench, mutants and coverage in CI, sign-off of both levels of the base
+revision and of the ECO partition (run 018), both clock trees (the
+partition's under both targets), the post-route hold ECO of both levels,
+which routes only the nets it changes, the functional ECO of the partition
+(`make eco-part`, equivalence proved, 0 cells moved, 78 added), flat timing,
+scan shift and four-state reset, hand-off views of both revisions (`make
+handoff`, `make handoff REVISION=eco`) and the integration notes
+(`doc/integration.rst`).
 
 Open:
 
-- The top has not been signed off on this commit's flow: a designed clock
-  tree (trunk, grouped leaves and padded branches, specification section
-  6.6), a 10 ps extra hold margin on input ports at the tree, an early derate
-  of 0.91 on the partition's arcs (run 012) and the incremental hold ECO in
-  rounds. Routed, it read +35.0 ps of setup and -12.1 ps of hold; the first
-  ECO round (252 buffers, 911 nets routed again, every other wire kept) left
-  -18.6 ps on a few new paths with setup at +15.8 ps, and a second round
-  left 50 nets open because the first round's database keeps global-route
-  guides only on the nets it routed (run 017). Later rounds now route the
-  whole design globally first, which has not been run. Finish, sign-off and
-  `make checks` of this build were not run, and run 011's two pending rows
-  stand.
-- The top's clock insertion target cannot be met: its registers must meet
-  the partitions' registers, which lie about 230 ps (the partition's mean
-  internal latency at SS) after a partition clock pin that the branch
-  reaches 140 to 230 ps after the top's pin. The tree-stage estimates were
-  101.4 ps of skew and 507.1 ps of insertion with the stock tree (run 011),
-  160 ps of skew with 30 um clusters, and 74.6 ps and 531.1 ps with the
-  designed tree.
-- The ECO revision of the top (`make LEVEL=galeras eco-top`,
-  `signoff/galeras_eco.toml`) and `make handoff` for the ECO revision have
-  not been run.
-- Release 1.0 (one `make signoff` from a clean checkout) has not been run.
+- The ECO revision's top is the base top's database unchanged, because the
+  ECO partition keeps the base's abstract byte for byte. Sign-off takes a
+  frozen start equal to the final layout as an error, so `galeras_eco` is
+  `SIGNOFF OPEN` on its row in `signoff/pending` (reason `tool:`). `make
+  eco-top` compares every final file of the ECO top and both abstracts with
+  the base instead (`build/eco/galeras/reports/frozen.txt`).
+- The top's clock insertion and register skew (489.8 ps and 74.9 ps against
+  300 ps and 47.2 ps, `tools/check_targets.py`) miss. Its registers must meet
+  the partitions' registers, about 230 ps after partition clock pins that the
+  branches reach 140 to 230 ps after the top's pin. Three attempts are
+  recorded (stock tree, 30 um clusters, the designed tree; runs 011 and 017),
+  and the miss is listed in `signoff/pending` under a project key.
+- The hold ECO's own open count misses a net that the router leaves with an
+  empty wire. Stage `5_4_opens` finds and routes such nets (two on the
+  release build, run 018); the router's cause was not found.
+- `signoff run --release` passed on `galeras_part` and `galeras_part_eco`;
+  it was not run on `galeras` and `galeras_eco`, and cannot pass on the
+  second while its frozen row is open.
 
 ## Use
 
