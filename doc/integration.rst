@@ -23,10 +23,12 @@ the partition, by a script on its routed database, with the floorplan, pins,
 power grid and clock tree frozen, so the outline, pins and supply of both
 levels are the same in both revisions.
 
-The design is not signed off. The partition passes sign-off (run 010), and
-the top ends ``SIGNOFF OPEN`` with two misses (run 011, section 11). Every
-figure below is measured on the databases of these two runs (run 010 build C
-and run 011 build B), from which the views of section 10 are written.
+The base revision is signed off at both levels (``SIGNOFF PASS
+galeras_part`` and ``SIGNOFF PASS galeras``, run 018). In the ECO revision
+the partition passes and the top is ``SIGNOFF OPEN`` on one fault of the
+sign-off command (section 11). Every figure below is measured on the
+databases of the release run (run 018), from which the views of section 10
+are written.
 
 
 2. Outlines
@@ -206,17 +208,17 @@ hclk     shift  10,000 ps    75 ps          8 ps
 =======  =====  ===========  =============  ============
 
 Each clock is distributed by the macro's own tree from its pin. The mean
-arrival of each clock at the top's registers is given in the table below
-(sign-off runs 010 and 011). The port budgets of section 7 count from this
+arrival of each clock at its port registers is given in the table below
+(port skew of the sign-off runs of run 018). The port budgets of section 7 count from this
 arrival, not from the clock pin, so the chip's launching and capturing
 registers must be balanced against it.
 
 =============================  ==========  ==========  ==========
 Mean register arrival          SS          TT          FF
 =============================  ==========  ==========  ==========
-``clk`` at the top             417.6 ps    310.5 ps    249.7 ps
-``hclk`` at the top            207.4 ps    154.5 ps    124.5 ps
-``clk`` inside a partition     262.0 ps    193.6 ps    154.9 ps
+``clk`` at the top             418.4 ps    317.4 ps    260.1 ps
+``hclk`` at the top            246.9 ps    188.1 ps    154.7 ps
+``clk`` inside a partition     230.8 ps    177.7 ps    148.3 ps
 =============================  ==========  ==========  ==========
 
 ``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously.
@@ -409,25 +411,19 @@ misses at the chip level.
 11. Open misses
 ===============
 
-The misses that stand on the last sign-off run of each level are listed in the
-table below.
-None of them changes the outline, pins or supply.
+The misses that stand after the release run are listed in the table below.
+None of them changes the outline, pins, supply or timing views.
 
 ============================  ====================================================  ========
 Miss                          Figure                                                Run
 ============================  ====================================================  ========
-Top hold                      ``ld_data[10]`` to ``u_load_port.write_data[10]``     011
-                              misses by 6.1 ps at SS (3.4 ps TT, 5.5 ps FF) in
-                              both modes, with the minimum input delay of 0
-Top clock-pin slew            ``u_pixel_feed.pix_data[143]`` at 73.6 ps at TT       011
-                              against 60 ps
-Clock insertion, top          latest register at 507.1 ps and 101.4 ps of register  011
+Clock insertion, top          latest register at 489.8 ps and 74.9 ps of register   018
                               skew against the project's 300 ps and 47.2 ps
-ECO revision of the top       not yet signed off; the ECO partition is signed off   016
-                              (``SIGNOFF PASS galeras_part_eco``)
+Frozen check, ECO top         the ECO top is the base top's database unchanged,     018
+                              which sign-off takes as an error; the flow compares
+                              every final file and both abstracts instead
 ============================  ====================================================  ========
 
-The hold miss is on an input path, so a chip path that delivers
-``ld_data[10]`` at least 6.1 ps after the mean clock arrival at SS meets it.
-The views of the base revision are written from these databases as they
-stand.
+The insertion miss is inside the macro. The port budgets of section 7 count
+from the mean arrivals of section 6, so the chip balances its registers
+against those arrivals and not against the clock pin.
