@@ -375,7 +375,7 @@ them up to date.
 and the ECO top's Liberty and resolved SDC are timed on the top's layout with
 the ECO partition's views. Beside the two level folders it hands off the ECO
 script (``galeras_part.patch``, ``eco_logic.py``, ``eco_place.py``,
-``eco_route.tcl`` of the partition and the common one), the ECO's own
+``eco_route.tcl`` of the partition and the common one, in their folders), the ECO's own
 reports (logic, placement with each new cell's position, scan chains with
 their order and length), and ``eco_result.txt``: the equivalence result, the
 frozen-layout result and the counts of moved, added, removed and resized

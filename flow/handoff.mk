@@ -8,8 +8,10 @@ HANDOFF_DIR     = build/handoff/$(REVISION)
 HANDOFF_LEVELS  = galeras_part galeras
 HANDOFF_VIEWS   = .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc
 
-# Files that a revision hands off beside its views, copied as they are
-HANDOFF_EXTRAS ?=
+# Files that a revision hands off beside its views: scripts keep their
+# folders, reports are copied as they are
+HANDOFF_SCRIPTS ?=
+HANDOFF_EXTRAS  ?=
 
 .PHONY: handoff handoff-levels-base handoff-levels-eco
 
@@ -29,9 +31,9 @@ handoff-levels-base:
 # its equivalence result and its count of moved and added cells.
 ifeq ($(REVISION),eco)
 REVISION_BUILD  = build/eco
-HANDOFF_EXTRAS  = eco/galeras_part.patch flow/part/eco_logic.py flow/part/eco_place.py \
-                  flow/part/eco_route.tcl flow/common/eco_route.tcl \
-                  build/eco/galeras_part/reports/eco_1_logic.txt \
+HANDOFF_SCRIPTS = eco/galeras_part.patch flow/part/eco_logic.py flow/part/eco_place.py \
+                  flow/part/eco_route.tcl flow/common/eco_route.tcl
+HANDOFF_EXTRAS  = build/eco/galeras_part/reports/eco_1_logic.txt \
                   build/eco/galeras_part/reports/eco_2_place.txt \
                   build/eco/galeras_part/reports/scan_chains.txt
 # The equivalence result and the moved, added and resized cells, as the ECO
@@ -62,6 +64,7 @@ handoff: handoff-levels-$(REVISION)
 	    cp $$source/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
 	    cp $(foreach view,$(HANDOFF_VIEWS),$$source/views/$${level}$(view)) $(HANDOFF_DIR)/$$level/; \
 	done
+	@$(if $(HANDOFF_SCRIPTS),cp --parents $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/)
 	@$(if $(HANDOFF_EXTRAS),cp $(HANDOFF_EXTRAS) $(HANDOFF_DIR)/)
 	@$(if $(HANDOFF_SIGNOFF),python3 tools/eco_result.py $(HANDOFF_SIGNOFF) > $(HANDOFF_DIR)/eco_result.txt)
 	@python3 tools/check_handoff.py $(HANDOFF_DIR) > build/handoff/$(REVISION).check.log \
