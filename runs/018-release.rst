@@ -104,9 +104,20 @@ IR drop 1.31%, 220.5 mW on the tile workload with the partitions' own power,
 32,514 placed cells, 0 routing and DRC violations. The partition figures
 are those of runs 015 and 016.
 
-``signoff run --release`` passed on ``galeras_part`` and
-``galeras_part_eco``. ``--release`` and ``--record`` cannot be combined, so
-the ECO top's record was written by a separate run first. The release runs
-of ``galeras`` and ``galeras_eco`` were not run in this session; the second
-cannot pass while its frozen row is open, because a release allows nothing
-open.
+``signoff run --release`` passed on ``galeras_part``, ``galeras`` and
+``galeras_part_eco``::
+
+    SIGNOFF PASS galeras: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``--release`` and ``--record`` cannot be combined, so the ECO top's record
+was written by a separate run first. On ``galeras_eco`` a release run cannot
+pass while its frozen row is open, because a release allows nothing open.
+
+4. Hand-off
+===========
+
+``make handoff`` and ``make handoff REVISION=eco`` ran on the release build.
+Both passed ``tools/check_handoff.py`` (18 files for the base revision, 27
+for the ECO revision with its scripts, reports and ``eco_result.txt``). The
+first ECO collection stopped because the partition's and the common
+``eco_route.tcl`` share a name; scripts now keep their folders.

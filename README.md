@@ -74,9 +74,9 @@ Open:
 - The hold ECO's own open count misses a net that the router leaves with an
   empty wire. Stage `5_4_opens` finds and routes such nets (two on the
   release build, run 018); the router's cause was not found.
-- `signoff run --release` passed on `galeras_part` and `galeras_part_eco`;
-  it was not run on `galeras` and `galeras_eco`, and cannot pass on the
-  second while its frozen row is open.
+- `signoff run --release` passed on `galeras_part`, `galeras` and
+  `galeras_part_eco` (run 018). On `galeras_eco` it cannot pass while the
+  frozen row is open, because a release allows nothing open.
 
 ## Use
 
