@@ -110,8 +110,10 @@ are those of runs 015 and 016.
     SIGNOFF PASS galeras: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``--release`` and ``--record`` cannot be combined, so the ECO top's record
-was written by a separate run first. On ``galeras_eco`` a release run cannot
-pass while its frozen row is open, because a release allows nothing open.
+was written by a separate run first. On ``galeras_eco`` the release run
+fails on the frozen error alone, because a release allows nothing open::
+
+    SIGNOFF FAIL galeras_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
 
 4. Hand-off
 ===========

@@ -75,8 +75,9 @@ Open:
   empty wire. Stage `5_4_opens` finds and routes such nets (two on the
   release build, run 018); the router's cause was not found.
 - `signoff run --release` passed on `galeras_part`, `galeras` and
-  `galeras_part_eco` (run 018). On `galeras_eco` it cannot pass while the
-  frozen row is open, because a release allows nothing open.
+  `galeras_part_eco` (run 018). On `galeras_eco` it ends `SIGNOFF FAIL` on
+  the frozen error alone (30 checks pass), because a release allows nothing
+  open.
 
 ## Use
 
