@@ -9,7 +9,7 @@ ECO_PATCHES = eco/galeras_part.patch eco/galeras_tb.patch
 # simulation model
 ECO_PART_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/galeras_part_eco.json"))["files"] if not f.startswith("models/")))' 2>/dev/null)
 
-.PHONY: eco-rtl eco-synth eco-part eco-views eco-top
+.PHONY: eco-rtl eco-synth eco-part eco-views eco-grid eco-top
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -58,8 +58,9 @@ ECO_VIEWS = $(ECO_PART)/views/galeras_part.lef $(ECO_PART)/views/galeras_part_SS
             $(ECO_PART)/views/galeras_part.sdc $(ECO_PART)/views/galeras_part_func.sdc \
             $(ECO_PART)/views/galeras_part_shift.sdc
 
-eco-part:  $(ECO_FINAL) $(ECO_PART)/final.gds
+eco-part:  $(ECO_FINAL) $(ECO_PART)/final.gds $(ECO_PART)/reports/grid.txt
 eco-views: $(ECO_VIEWS)
+eco-grid:  $(ECO_PART)/reports/grid.txt
 
 $(ECO_PART)/eco_1_logic.odb: $(ECO_BASE) flow/part/eco_logic.py
 	@mkdir -p $(ECO_PART)/reports
@@ -93,6 +94,19 @@ $(ECO_PART)/final.gds: $(ECO_PART)/final.def flow/part/stream.py $(MACRO_LEFS)
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEF) $(abspath $(MACRO_LEFS)) \
 	    --gds $(CELL_GDS) --black-box $(BANK_MASTER) --out $@)
 	@tail -n 1 $(ECO_PART)/logs/6_stream.log
+
+# Power grid and bank placements against the base. Sign-off's frozen check
+# of the ECO partition has no item for the supply nets' wiring, so this
+# comparison stands beside it: every special wire and via of the supply nets
+# and the four bank placements, shape by shape (tools/grid_compare.py). The
+# report is kept only when it passes.
+ECO_GRID_BASE = $(CURDIR)/build/galeras_part/final.def
+$(ECO_PART)/reports/grid.txt: $(ECO_GRID_BASE) $(ECO_PART)/final.def tools/grid_compare.py
+	@mkdir -p $(@D)
+	@python3 tools/grid_compare.py --macro $(BANK_MASTER) --macros 4 $(ECO_GRID_BASE) $(ECO_PART)/final.def \
+	    > $@.next; status=$$?; cat $@.next; \
+	    if [ $$status -ne 0 ]; then rm -f $@.next; exit 1; fi
+	@mv $@.next $@
 
 $(ECO_PART)/views/galeras_part.lef: $(ECO_PART)/final.odb flow/part/abstract.tcl
 	$(call run,$(ECO_PART)/logs/7_abstract_lef.log,env BUILD_DIR=$(ECO_PART) ABSTRACT=lef $(OPENROAD) flow/part/abstract.tcl)

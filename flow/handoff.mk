@@ -28,7 +28,8 @@ handoff-levels-base:
 
 # The ECO revision (make handoff REVISION=eco) takes both levels from the ECO
 # build folder, after the base's, and hands off beside them the ECO's scripts,
-# its equivalence result and its count of moved and added cells.
+# its equivalence result, its count of moved and added cells and its power
+# grid comparison.
 ifeq ($(REVISION),eco)
 REVISION_BUILD  = build/eco
 HANDOFF_SCRIPTS = eco/galeras_part.patch flow/part/eco_logic.py flow/part/eco_place.py \
@@ -39,6 +40,8 @@ HANDOFF_EXTRAS  = build/eco/galeras_part/reports/eco_1_logic.txt \
 # The equivalence result and the moved, added and resized cells, as the ECO
 # partition's sign-off run reported them (make signoff runs it)
 HANDOFF_SIGNOFF = build/signoff/galeras_part_eco/report.json
+# The power grid and bank placements against the base (make eco-part)
+HANDOFF_GRID    = build/eco/galeras_part/reports/grid.txt
 endif
 handoff-levels-eco: handoff-levels-base
 	@$(MAKE) --no-print-directory THREADS=$(THREADS) eco-synth
@@ -66,7 +69,7 @@ handoff: handoff-levels-$(REVISION)
 	done
 	@$(if $(HANDOFF_SCRIPTS),cp --parents $(HANDOFF_SCRIPTS) $(HANDOFF_DIR)/)
 	@$(if $(HANDOFF_EXTRAS),cp $(HANDOFF_EXTRAS) $(HANDOFF_DIR)/)
-	@$(if $(HANDOFF_SIGNOFF),python3 tools/eco_result.py $(HANDOFF_SIGNOFF) > $(HANDOFF_DIR)/eco_result.txt)
+	@$(if $(HANDOFF_SIGNOFF),python3 tools/eco_result.py --grid $(HANDOFF_GRID) $(HANDOFF_SIGNOFF) > $(HANDOFF_DIR)/eco_result.txt)
 	@python3 tools/check_handoff.py $(HANDOFF_DIR) > build/handoff/$(REVISION).check.log \
 	    || { grep FAIL build/handoff/$(REVISION).check.log; exit 1; }
 	@tail -n 1 build/handoff/$(REVISION).check.log

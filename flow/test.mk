@@ -61,4 +61,5 @@ ci-units:
 	$(call step,memgen,python3 tests/memgen_test.py)
 	$(call step,model,python3 model/galeras_model.py --check)
 	$(call step,handoff_check,python3 tests/handoff_check_test.py)
+	$(call step,grid_compare,python3 tests/grid_compare_test.py)
 	$(call step,model_eco,python3 model/galeras_model.py --check --revision eco)

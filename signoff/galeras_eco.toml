@@ -16,12 +16,16 @@ gds   = "build/eco/galeras/final.gds"
 # ------------------------------------------------------------------------------
 # Frozen layout
 # ------------------------------------------------------------------------------
-# Only the partition's views change, with the same abstract outline and pins,
-# so the whole top stays as routed in the base revision.
-[frozen]
-start  = "build/galeras/final.odb"
-keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the top's logic and floorplan do not change in the ECO revision"
+# No [frozen] section at this level. The ECO revision's top is not laid out
+# again: its database is a copy of the base top's, and the ECO partition
+# keeps the base's abstract, so a start database here would be the final
+# layout itself and the check would judge nothing. make eco-top compares
+# every final file of this top (database, DEF, netlist, parasitics) and the
+# two partition abstracts with the base's and stops on any difference
+# (build/eco/galeras/reports/frozen.txt; it fails on an abstract with an
+# altered outline). The frozen floorplan, macros, pins, power grid and clock
+# tree of the ECO are the partition's: signoff/galeras_part_eco.toml holds
+# them, with the power grid comparison of make eco-part beside it.
 
 # The locked goal holds the tile without the clear (bench_tile31_cycles). The
 # same limit holds the tile with CLEAR_ON_START left at 1.
