@@ -10,7 +10,7 @@ CHECK_TEST_STAGE ?= 3_place
 CHECK_TEST_ONLY  ?= scan,x,flat,targets
 CHECK_LOGS        = build/checks/logs
 
-.PHONY: checks check-scan check-x check-flat check-targets check-tests
+.PHONY: checks check-scan check-x check-flat check-targets check-tests hold-trace clock-arrivals
 
 # ------------------------------------------------------------------------------
 # Commands
@@ -53,6 +53,28 @@ check-targets:
 check-tests:
 	@mkdir -p $(CHECK_LOGS)
 	@set -o pipefail; python3 tests/checks_test.py --stage $(CHECK_TEST_STAGE) --only $(CHECK_TEST_ONLY) | tee $(CHECK_LOGS)/checks_test.log
+
+# ------------------------------------------------------------------------------
+# Measurements for the run records
+# ------------------------------------------------------------------------------
+# make hold-trace: the hold buffers of both levels' databases by what they
+# end on (tools/hold_trace.py), with one row a buffer in build/checks/.
+# make LEVEL=... clock-arrivals CORNER=SS: late clock arrivals at partition
+# and SRAM clock pins, leaves and registers of one level at one corner, in a
+# session of its own (tools/clock_arrivals.tcl; LEAVES=1 lists every leaf).
+CORNER ?= SS
+hold-trace:
+	@mkdir -p $(CHECK_LOGS)
+	@set -eo pipefail; for level in galeras_part galeras; do \
+	    $(OPENROAD_PYTHON) tools/hold_trace.py --label $$level --csv build/checks/hold_$$level.csv \
+	        build/$$level/$(CHECK_STAGE).odb 2>&1 | grep -v "ORD-0039" | tee $(CHECK_LOGS)/hold_$$level.log; \
+	done
+
+clock-arrivals:
+	@mkdir -p $(CHECK_LOGS)
+	@set -o pipefail; env CORNER=$(CORNER) $(OPENROAD) tools/clock_arrivals.tcl 2>&1 \
+	    | tee $(CHECK_LOGS)/clock_arrivals_$(DESIGN)_$(CORNER).log | grep -v "^\[" ; \
+	    tail -n 1 $(CHECK_LOGS)/clock_arrivals_$(DESIGN)_$(CORNER).log | grep -q "^PASS"
 
 # Every check runs even when an earlier one fails, and the verdict needs a
 # passing last line in each log.
