@@ -26,6 +26,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -162,6 +163,8 @@ def main():
     parser.add_argument("database")
     args = parser.parse_args()
 
+    if not os.path.isfile(args.database):
+        sys.exit("hold_trace: no database %s" % args.database)
     db = odb.dbDatabase.create()
     try:
         odb.read_db(db, args.database)
