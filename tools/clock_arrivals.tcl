@@ -60,6 +60,17 @@ foreach clock [all_clocks] {
             dict lappend leaves [get_full_name $driver] [arrival $pin]
         }
     }
+    # Hardened partitions have timing-model views, whose clock pins are no
+    # register clock pins to OpenSTA: their clock pins are taken by name.
+    foreach inst [get_cells -filter "ref_name == galeras_part"] {
+        foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+            foreach pin_clock [get_property $pin clocks] {
+                if {[get_name $pin_clock] eq $name} {
+                    lappend macros [list [get_full_name $pin] galeras_part [arrival $pin]]
+                }
+            }
+        }
+    }
     if {![llength $registers]} {
         puts "FAIL: clock $name reaches no register"
         set failed 1
