@@ -8,11 +8,15 @@ LEVEL        ?= galeras_part
 THREADS      ?= 4
 SIGNOFF_MODE ?= func
 VT           ?= L
+# Scan chain order at both levels: location (stitched by location after
+# placement, as released) or tree (dealt out again on the built clock tree,
+# flow/common/scan_order.tcl)
+SCAN_ORDER   ?= location
 
 export FLOW_HOME    ?= /opt/orfs/flow
 export PYTHON_EXE   ?= python3
 export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
-export THREADS SIGNOFF_MODE VT
+export THREADS SIGNOFF_MODE VT SCAN_ORDER
 
 OPENROAD        = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
@@ -187,8 +191,8 @@ $(P)/place.png: $(P)/3_place.odb flow/part/image.py flow/common/layout_picture.p
 	$(call run,$(P)/logs/3_4_image.log,$(OPENROAD_PYTHON) flow/part/image.py $(P)/3_place.odb $@)
 
 # Clock tree and timing repair
-$(P)/4_cts.digest: $(P)/3_place.odb flow/part/cts.tcl flow/common/clock_tree.tcl $(TIMING_INPUTS) FORCE
-	$(call digest,$(SIGNOFF_MODE) $(BANK_MASTER) $(MACRO_PIN_KEEPOUT))
+$(P)/4_cts.digest: $(P)/3_place.odb flow/part/cts.tcl flow/common/clock_tree.tcl flow/common/scan_order.tcl $(TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE) $(BANK_MASTER) $(MACRO_PIN_KEEPOUT) $(SCAN_GROUPS) $(SCAN_ORDER))
 $(P)/4_cts.odb: $(P)/4_cts.digest
 	$(call run,$(P)/logs/4_cts.log,$(OPENROAD) flow/part/cts.tcl)
 	@cat $(P)/reports/4_cts_slack.txt

@@ -147,8 +147,8 @@ $(T)/place.png: $(T)/3_place.odb flow/top/picture.py flow/common/layout_picture.
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-$(T)/4_cts.digest: $(T)/3_place.odb flow/top/cts.tcl flow/top/clock.tcl flow/common/clock_tree.tcl $(TOP_TIMING_INPUTS) FORCE
-	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS) $(PORT_HOLD_MARGIN_PS))
+$(T)/4_cts.digest: $(T)/3_place.odb flow/top/cts.tcl flow/top/clock.tcl flow/common/clock_tree.tcl flow/common/scan_order.tcl $(TOP_TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS) $(PORT_HOLD_MARGIN_PS) $(SCAN_GROUPS) $(SCAN_ORDER))
 $(T)/4_cts.odb: $(T)/4_cts.digest
 	$(call run,$(T)/logs/4_cts.log,$(OPENROAD) flow/top/cts.tcl)
 	@head -n 2 $(T)/reports/clock_tree.txt

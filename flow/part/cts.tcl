@@ -254,6 +254,22 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------------------
+# Scan order on the built tree
+# ------------------------------------------------------------------------------
+# With SCAN_ORDER = tree the chains are dealt out again by clock leaf, latest
+# leaf first, so that shift hops stay inside a leaf or pass to an earlier one
+# (flow/common/scan_order.tcl). With location (the default, as in release
+# 1.1) they keep the order stitched by location after placement.
+if {$::env(SCAN_ORDER) eq "tree"} {
+    source flow/common/scan_order.tcl
+    reorder_scan_chains [scan_groups $::env(SCAN_GROUPS)] $build_dir/reports/scan_order.txt
+    estimate_parasitics -placement
+    report_worst_slack -min -digits 1
+} elseif {$::env(SCAN_ORDER) ne "location"} {
+    error "SCAN_ORDER is '$::env(SCAN_ORDER)', not location or tree"
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # Setup is repaired in the functional mode as signed off. Hold is repaired with

@@ -163,6 +163,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------------------
+# Scan order on the built tree
+# ------------------------------------------------------------------------------
+# As in the partition, with SCAN_ORDER = tree: chains dealt out again by
+# clock leaf, latest leaf first (flow/common/scan_order.tcl).
+if {$::env(SCAN_ORDER) eq "tree"} {
+    source flow/common/scan_order.tcl
+    reorder_scan_chains [scan_groups $::env(SCAN_GROUPS)] $reports/scan_order.txt
+    estimate_parasitics -placement
+    report_worst_slack -min -digits 1
+} elseif {$::env(SCAN_ORDER) ne "location"} {
+    error "SCAN_ORDER is '$::env(SCAN_ORDER)', not location or tree"
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Setup is repaired in the functional mode. Hold is repaired with the test
