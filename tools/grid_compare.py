@@ -24,6 +24,7 @@ The last line is 'PASS: ...' or 'FAIL: ...'; the exit code is 0 only on PASS.
 import argparse
 import collections
 import fnmatch
+import os
 import re
 import sys
 
@@ -232,7 +233,7 @@ def main():
     parser.add_argument("eco", help="DEF of the ECO revision")
     args = parser.parse_args()
 
-    print("Power grid and macro placement: %s against %s" % (args.eco, args.base))
+    print("Power grid and macro placement: %s against %s" % (os.path.relpath(args.eco), os.path.relpath(args.base)))
     try:
         base = read(args.base, args.macro)
         eco = read(args.eco, args.macro)
