@@ -23,12 +23,10 @@ the partition, by a script on its routed database, with the floorplan, pins,
 power grid and clock tree frozen, so the outline, pins and supply of both
 levels are the same in both revisions.
 
-The base revision is signed off at both levels (``SIGNOFF PASS
-galeras_part`` and ``SIGNOFF PASS galeras``, run 018). In the ECO revision
-the partition passes and the top is ``SIGNOFF OPEN`` on one fault of the
-sign-off command (section 11). Every figure below is measured on the
-databases of the release run (run 018), from which the views of section 10
-are written.
+Both revisions are signed off at both levels (``SIGNOFF PASS`` on
+``galeras_part``, ``galeras``, ``galeras_part_eco`` and ``galeras_eco``,
+release run 019). Every figure below is measured on the databases of the
+release run (run 019), from which the views of section 10 are written.
 
 
 2. Outlines
@@ -178,18 +176,19 @@ Inside the macro the top joins the partitions' M6 pins to its M7 straps with
 V6 arrays. The chip grid must connect to every M7 strap from M8. The static
 drop inside the macro was analysed with every M7 strap as a source, as
 listed in the table below, so the chip grid's own drop down to the straps
-comes on top of these figures and must fit in the remaining 0.98%.
+comes on top of these figures and must fit in the remaining 0.90%.
 
 ====================  ==========  ======================  =====
 Part of the grid      Limit       Measured                Run
 ====================  ==========  ======================  =====
-Partition grid        1.5%        0.71% (4.99 mV)         010
-Top grid              1.5%        1.31% (9.18 mV)         011
-Both, added           3.0%        2.02%                   010, 011
+Partition grid        1.5%        0.79% (5.51 mV)         019
+Top grid              1.5%        1.31% (9.20 mV)         019
+Both, added           3.0%        2.10%                   019
 ====================  ==========  ======================  =====
 
-On the tile workload at TT, sign-off reports 220.0 mW for the top (run
-011) and 41.2 mW for each partition (run 010).
+On the tile workload at TT, sign-off reports 220.5 mW for the top with its
+partitions and 41.3 mW for each partition (run 019). In the ECO revision the
+partition's drop is 0.80% and the top's 1.34%, at 42.1 mW and 223.6 mW.
 
 
 6. Clocks, resets and modes
@@ -209,7 +208,7 @@ hclk     shift  10,000 ps    75 ps          8 ps
 
 Each clock is distributed by the macro's own tree from its pin. The mean
 arrival of each clock at its port registers is given in the table below
-(port skew of the sign-off runs of run 018). The port budgets of section 7 count from this
+(port skew of the sign-off runs of run 019). The port budgets of section 7 count from this
 arrival, not from the clock pin, so the chip's launching and capturing
 registers must be balanced against it.
 
@@ -380,8 +379,11 @@ reports (logic, placement with each new cell's position, scan chains with
 their order and length), and ``eco_result.txt``: the equivalence result, the
 frozen-layout result and the counts of moved, added, removed and resized
 cells, copied by ``tools/eco_result.py`` from the report of the ECO
-partition's sign-off run, which stops the hand-off when that report or one
-of its entries is missing.
+partition's sign-off run, and the power grid comparison of ``make
+eco-part`` (every special wire and via of the supply nets and the four bank
+placements against the base, shape by shape, ``tools/grid_compare.py``).
+The script stops the hand-off when the report, one of its entries or the
+grid comparison's verdict is missing.
 
 The collection stops when a view is missing or older than its level's
 database. The collected views are then checked against each other, and
@@ -417,11 +419,8 @@ None of them changes the outline, pins, supply or timing views.
 ============================  ====================================================  ========
 Miss                          Figure                                                Run
 ============================  ====================================================  ========
-Clock insertion, top          latest register at 489.8 ps and 74.9 ps of register   018
+Clock insertion, top          latest register at 489.8 ps and 74.9 ps of register   019
                               skew against the project's 300 ps and 47.2 ps
-Frozen check, ECO top         the ECO top is the base top's database unchanged,     018
-                              which sign-off takes as an error; the flow compares
-                              every final file and both abstracts instead
 ============================  ====================================================  ========
 
 The insertion miss is inside the macro. The port budgets of section 7 count

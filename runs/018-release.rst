@@ -87,7 +87,9 @@ Level                       Verdict
 ``galeras``                 SIGNOFF PASS, 30 checks
 ``galeras_part_eco``        SIGNOFF PASS, 30 checks
 ``galeras_eco``             SIGNOFF OPEN, 30 checks pass, ``frozen`` open
-                            on its pending row (a fault of the command)
+                            on its pending row (the configuration named the
+                            final layout itself as the frozen start; see
+                            run 019)
 ==========================  ==============================================
 
 Project checks: scan shift passes at both levels, the four-state reset
@@ -111,7 +113,10 @@ are those of runs 015 and 016.
 
 ``--release`` and ``--record`` cannot be combined, so the ECO top's record
 was written by a separate run first. On ``galeras_eco`` the release run
-fails on the frozen error alone, because a release allows nothing open::
+fails on the frozen error alone, because a release allows nothing open. The
+pending row called that error a fault of the command; it was not: the ECO
+top is a copy of the base top, so its ``[frozen]`` section compared a file
+with itself. Run 019 takes the section out::
 
     SIGNOFF FAIL galeras_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
 

@@ -37,6 +37,8 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 016  galeras_part, functional ECO        sign-off       +39.2     0         +2.9       0         0    4,798
 017  galeras, tree, port margin, ECO     sign-off       +15.9     0         +2.0       0         0    4,504
 018  both levels, both revisions        sign-off       +30.1     0         +2.1       0         0    4,531
+019  release 1.1, one run                sign-off       +30.1     0         +2.1       0         0    4,531
+020  galeras_part, scan order on tree    sign-off       +46.3     0         +5.3       0         0    4,668
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -67,3 +69,5 @@ The records below give the tool lines, the cause and the fix of each run.
    016-partition-eco
    017-top-third-pass
    018-release
+   019-release
+   020-partition-scan-order
