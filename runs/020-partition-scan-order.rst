@@ -74,6 +74,13 @@ IR drop                        0.79%            0.79%
 ``make LEVEL=galeras_part check-scan`` passed on the new chains (12 chains,
 5,005 flops, 718 shift cycles at 10 ns).
 
+Weakness of the order: each chain starts on its latest leaf, so the hop from
+``scan_in`` (budgeted from the mean arrival) is captured late and needed
+about 45 ps of hold at the tree (12 hops), and 153 buffers still sit on
+scan hops after routing (120 on scan inputs alone, 33 shared with logic).
+No lockup latch was inserted, since no hop between leaves was captured later
+than launched on the tree's estimates.
+
 The partition's hold buffers fall under the goal of 1,450. The 830 on port
 input registers are untouched: their cause is the clock arrival of those
 registers against the budget's mean arrival and the OCV on it, which this
