@@ -8,10 +8,10 @@ LEVEL        ?= galeras_part
 THREADS      ?= 4
 SIGNOFF_MODE ?= func
 VT           ?= L
-# Scan chain order at both levels: location (stitched by location after
-# placement, as released) or tree (dealt out again on the built clock tree,
-# flow/common/scan_order.tcl)
-SCAN_ORDER   ?= location
+# Scan chain order at both levels: tree (dealt out again on the built clock
+# tree, flow/common/scan_order.tcl; the default from release 1.2) or location
+# (stitched by location after placement, as in release 1.1)
+SCAN_ORDER   ?= tree
 
 export FLOW_HOME    ?= /opt/orfs/flow
 export PYTHON_EXE   ?= python3

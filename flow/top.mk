@@ -40,8 +40,10 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export PLACE_DENSITY           = 0.55
 export SCAN_GROUPS             = clk:48-56 hclk:57
 
-# Clock tree and repair. The hold margin covers the move from the partition's
-# placed views to its routed ones, and input ports get the port margin on top
+# Clock tree and repair. The top is built on the routed partition's views, so
+# the hold margin covers the move from placement estimates to extracted wires
+# (release 1.1: worst hold +11.3 ps after the tree stage's repair, -22.8 ps
+# on the routed extraction), and input ports get the port margin on top
 # (constraints/galeras.sdc).
 export HOLD_MARGIN_PS          = 15
 export PORT_HOLD_MARGIN_PS     = 10

@@ -28,7 +28,7 @@ reason = "the 21 first-update flag flops are new clock sinks: seq_first_q at the
 
 [[goal]]
 figure = "cells_moved"
-max    = 660                       # under 2% of the 33,718 cells placed in the base partition (run 015)
+max    = 641                       # under 2% of the 32,099 cells placed in the base partition with chains ordered on the tree (run 020)
 
 # ------------------------------------------------------------------------------
 # Modes

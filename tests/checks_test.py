@@ -316,7 +316,8 @@ def test_targets(stage):
     # Damaged copies of the databases
     damaged = {name: os.path.join(folder, name + ".odb") for name in (
         "bank_rotated", "bank_facing", "part_port_north", "part_outline", "floorplan_full",
-        "top_port_south", "channel_wide", "partition_unmirrored", "top_slvt")}
+        "top_port_south", "channel_wide", "partition_unmirrored", "top_slvt",
+        "part_hold", "top_hold")}
     targets("good (%s, made-up clock and IR figures)" % stage, {}, True, r"^check_targets: PASS")
     banks = """
 banks = sorted((i for i in block.getInsts() if i.getMaster().getName() == 'sram2p_128x64_bm'),
@@ -386,6 +387,19 @@ for inst in cells[:int(0.4 * len(cells))]:
         inst.swapMaster(twin)
 """)
 
+    # Unplaced holdN buffers added to the good databases: one over the bound in
+    # the top, exactly the bound in the partition (which passes).
+    hold_edit = """
+master = db.findMaster('BUFx2_ASAP7_75t_L')
+start = 1 + max([int(i.getName()[4:]) for i in block.getInsts()
+                 if i.getName().startswith('hold') and i.getName()[4:].isdigit()] + [0])
+have = sum(1 for i in block.getInsts() if i.getName().startswith('hold') and i.getName()[4:].isdigit())
+for index in range(%d - have):
+    odb.dbInst.create(block, master, 'hold%%d' %% (start + index))
+"""
+    odb_edit(part, damaged["part_hold"], hold_edit % 1450)
+    odb_edit(top, damaged["top_hold"], hold_edit % 2826)
+
     targets("bank rotated", {"--part-database": damaged["bank_rotated"]}, False,
             r"^FAIL  macro orientation, galeras_part .* is R90")
     targets("bank pins to the wall", {"--part-database": damaged["bank_facing"]}, False,
@@ -403,6 +417,10 @@ for inst in cells[:int(0.4 * len(cells))]:
     targets("partition not mirrored", {"--top-database": damaged["partition_unmirrored"]}, False,
             r"^FAIL  macro orientation, galeras .*u_part2 faces")
     targets("SLVT share", {"--top-database": damaged["top_slvt"]}, False, r"^FAIL  SLVT share, galeras ")
+    targets("hold buffers at the bound", {"--part-database": damaged["part_hold"]}, True,
+            r"^PASS  hold buffers, galeras_part +1450 instances")
+    targets("hold buffers over the bound", {"--top-database": damaged["top_hold"]}, False,
+            r"^FAIL  hold buffers, galeras +2826 instances")
     targets("clock skew", {"--part-clock-report": clock_file(os.path.join(folder, "skew.txt"), 60.0, 240.0)},
             False, r"^FAIL  clock skew and insertion, galeras_part, clk")
     targets("clock insertion", {"--top-clock-report": clock_file(os.path.join(folder, "late.txt"), 20.0, 350.0,

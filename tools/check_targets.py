@@ -34,6 +34,12 @@ CORE_PERIOD_PS      = 943.0
 SKEW_MAX_PS         = 0.05 * CORE_PERIOD_PS
 INSERTION_MAX_PS    = 300.0
 
+# Hold buffers: at most half of release 1.0's at each level (2,899 in a
+# partition, 5,651 in the top). A hold buffer is an instance named holdN, as
+# repair_timing names them in every repair and ECO stage of the flow.
+HOLD_BUFFERS_MAX    = {"galeras_part": 1450, "galeras": 2825}
+HOLD_NAME           = re.compile(r"^hold\d+$")
+
 CLOCKS           = {"galeras_part": ("clk",), "galeras": ("clk", "hclk")}
 ROTATED          = {"R90", "R270", "MXR90", "MYR90"}
 PHYSICAL_TYPES   = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
@@ -258,6 +264,20 @@ def check_pins(part, top):
 
 
 # ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+def check_hold_buffers(blocks):
+    for level, block in blocks:
+        target = "hold buffers, %s" % level
+        if block is None:
+            not_measured(target, "no database")
+            continue
+        count = sum(1 for inst in block.getInsts() if HOLD_NAME.match(inst.getName()))
+        report(count <= HOLD_BUFFERS_MAX[level], target, "%d instances named holdN (at most %d)" % (
+            count, HOLD_BUFFERS_MAX[level]))
+
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 def read_clock_report(path, default_clock):
@@ -365,6 +385,7 @@ check_channels(top)
 check_slvt((("galeras_part", part), ("galeras", top)))
 check_macros(part, top)
 check_pins(part, top)
+check_hold_buffers((("galeras_part", part), ("galeras", top)))
 check_clocks((("galeras_part", arguments.part_clock_report), ("galeras", arguments.top_clock_report)))
 check_ir((("galeras_part", arguments.part_signoff), ("galeras", arguments.top_signoff)))
 

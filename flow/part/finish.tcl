@@ -65,6 +65,12 @@ foreach corner {SS TT FF} {
     read_spef -corner $corner $build_dir/final.spef
 }
 
+# The constraints are read again on the extracted wires, as in the top's final
+# stage: the port budgets take their reference register (the one nearest the
+# mean clock arrival) when they are read, and the first read saw estimated
+# wires.
+read_sdc $sdc_file
+
 # ------------------------------------------------------------------------------
 # Timing of the mode that the flow repaired
 # ------------------------------------------------------------------------------

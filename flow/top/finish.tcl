@@ -31,6 +31,14 @@ foreach corner $corners {
     read_spef -corner $corner $build_dir/final.spef
 }
 
+# The constraints are read again on the extracted wires. Their port budgets
+# take the register nearest the mean clock arrival as the reference when they
+# are read (at_mean_arrival, as sign-off reads them), and the first read, at
+# load, saw estimated wires: st_ready then timed 25.6 ps worse than sign-off
+# (run 019, section 6). With three corners loaded one register serves all of
+# them, which put the reference 3.4 ps off sign-off's at SS there.
+read_sdc $sdc_file
+
 # ------------------------------------------------------------------------------
 # Final timing
 # ------------------------------------------------------------------------------
