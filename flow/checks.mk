@@ -10,7 +10,7 @@ CHECK_TEST_STAGE ?= 3_place
 CHECK_TEST_ONLY  ?= scan,x,flat,targets
 CHECK_LOGS        = build/checks/logs
 
-.PHONY: checks check-scan check-x check-flat check-targets check-tests hold-trace clock-arrivals
+.PHONY: checks check-scan check-x check-flat check-targets check-tests hold-trace clock-arrivals port-leaves-trial partition-branch-trial
 
 # ------------------------------------------------------------------------------
 # Commands
@@ -75,6 +75,36 @@ clock-arrivals:
 	@set -o pipefail; env CORNER=$(CORNER) $(OPENROAD) tools/clock_arrivals.tcl 2>&1 \
 	    | tee $(CHECK_LOGS)/clock_arrivals_$(DESIGN)_$(CORNER).log | grep -v "^\[" ; \
 	    tail -n 1 $(CHECK_LOGS)/clock_arrivals_$(DESIGN)_$(CORNER).log | grep -q "^PASS"
+
+# make LEVEL=galeras_part port-leaves-trial: the trial of run 021, which moves
+# the partition's port input registers onto leaves of their own and repeats
+# the rest of the clock tree stage (tools/port_leaves_trial.tcl), on
+# build/galeras_part/4_1_tree.odb, into build/trials/port_leaves. The flow
+# does not use it.
+PORT_LEAF_FANOUTS ?= 16 20 24 30
+TRIAL_DIR = build/trials/port_leaves
+port-leaves-trial:
+	@test "$(LEVEL)" = galeras_part || { echo "port-leaves-trial: LEVEL=galeras_part only"; exit 1; }
+	@rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)/reports
+	@set -o pipefail; env BUILD_DIR=$(TRIAL_DIR) TRIAL_TREE=build/galeras_part/4_1_tree.odb \
+	    PORT_LEAF_FANOUTS="$(PORT_LEAF_FANOUTS)" $(OPENROAD) tools/port_leaves_trial.tcl \
+	    > $(TRIAL_DIR)/trial.log 2>&1 || { tail -n 20 $(TRIAL_DIR)/trial.log; exit 1; }
+	@grep -E "^port branch" $(TRIAL_DIR)/trial.log
+	@tail -n 4 $(TRIAL_DIR)/reports/clock_tree.txt
+
+# make LEVEL=galeras partition-branch-trial: the trial of run 021 with a faster
+# clock branch to the partitions (tools/partition_branch_trial.tcl): the top's
+# clock tree stage on a copy of build/galeras/3_place.odb, in
+# build/trials/partition_branch. The flow does not use it.
+BRANCH_TRIAL_DIR = build/trials/partition_branch
+partition-branch-trial:
+	@test "$(LEVEL)" = galeras || { echo "partition-branch-trial: LEVEL=galeras only"; exit 1; }
+	@rm -rf $(BRANCH_TRIAL_DIR) && mkdir -p $(BRANCH_TRIAL_DIR)/reports
+	@cp build/galeras/3_place.odb $(BRANCH_TRIAL_DIR)/
+	@set -o pipefail; env BUILD_DIR=$(BRANCH_TRIAL_DIR) $(OPENROAD) tools/partition_branch_trial.tcl \
+	    > $(BRANCH_TRIAL_DIR)/trial.log 2>&1 || { tail -n 20 $(BRANCH_TRIAL_DIR)/trial.log; exit 1; }
+	@grep -E "partition registers at|offset|RSZ-0032" $(BRANCH_TRIAL_DIR)/trial.log | tail -n 12
+	@head -n 2 $(BRANCH_TRIAL_DIR)/reports/clock_tree.txt
 
 # Every check runs even when an earlier one fails, and the verdict needs a
 # passing last line in each log.

@@ -80,9 +80,23 @@ $(ECO_PART)/eco_3_route.odb: $(ECO_PART)/eco_2_place.odb flow/part/eco_route.tcl
 	$(call run,$(ECO_PART)/logs/eco_3_route.log,env BUILD_DIR=$(ECO_PART) $(OPENROAD) flow/part/eco_route.tcl)
 	@grep "^ECO route" $(ECO_PART)/logs/eco_3_route.log
 
-# finish.tcl reads the 5_3_hold.odb of its build folder
-$(ECO_PART)/5_3_hold.odb: $(ECO_PART)/eco_3_route.odb
+# Hold on the routed ECO partition, as the base's hold ECO does it: extracted
+# in a session of its own (flow/part/extract.tcl reads the 5_route.odb of its
+# build folder), then any endpoint under ECO_HOLD_MARGIN_PS, with the test
+# controls free, gets hold buffers and only the nets that they change are
+# routed again (flow/part/hold_eco.tcl). A database that holds is written
+# unchanged. On the base with chains ordered on the tree, the new flag flop
+# reduce_first of lane 0 missed hold by 0.7 ps at FF without it (run 021).
+# finish.tcl then reads the 5_3_hold.odb of the ECO build folder.
+$(ECO_PART)/5_route.odb: $(ECO_PART)/eco_3_route.odb
 	ln -sfn $(notdir $<) $@
+
+$(ECO_PART)/5_3_hold.odb: $(ECO_PART)/5_route.odb flow/part/extract.tcl flow/part/hold_eco.tcl \
+                          flow/common/eco_route.tcl $(TIMING_INPUTS)
+	$(call run,$(ECO_PART)/logs/5_3_extract.log,env BUILD_DIR=$(ECO_PART) $(OPENROAD) flow/part/extract.tcl)
+	@rm -f $(ECO_PART)/5_3_hold_pins.txt
+	$(call eco_tries,$(ECO_PART)/logs/5_3_hold.log,env BUILD_DIR=$(ECO_PART) $(OPENROAD) flow/part/hold_eco.tcl)
+	@grep -E "^ECO:" $(ECO_PART)/logs/5_3_hold.log
 
 $(ECO_FINAL) &: $(ECO_PART)/5_3_hold.odb flow/part/finish.tcl $(TIMING_INPUTS)
 	$(call run,$(ECO_PART)/logs/6_finish.log,env BUILD_DIR=$(ECO_PART) $(OPENROAD) flow/part/finish.tcl)

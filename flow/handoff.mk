@@ -33,7 +33,8 @@ handoff-levels-base:
 ifeq ($(REVISION),eco)
 REVISION_BUILD  = build/eco
 HANDOFF_SCRIPTS = eco/galeras_part.patch flow/part/eco_logic.py flow/part/eco_place.py \
-                  flow/part/eco_route.tcl flow/common/eco_route.tcl
+                  flow/part/eco_route.tcl flow/common/eco_route.tcl flow/part/extract.tcl \
+                  flow/part/hold_eco.tcl
 HANDOFF_EXTRAS  = build/eco/galeras_part/reports/eco_1_logic.txt \
                   build/eco/galeras_part/reports/eco_2_place.txt \
                   build/eco/galeras_part/reports/scan_chains.txt
