@@ -57,6 +57,9 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set ::eco_pin_file $build_dir/5_3_hold_pins.txt
+# Filler pieces of this stage get names of their own: on the functional ECO's
+# layout the default names meet the ECO route's fillers (ECO_FILL_N).
+set ::eco_fill_prefix HOLD_FILL
 set snapshot [eco_begin]
 
 set cells_before [llength [$block getInsts]]
