@@ -57,9 +57,15 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set ::eco_pin_file $build_dir/5_3_hold_pins.txt
-# Filler pieces of this stage get names of their own: on the functional ECO's
-# layout the default names meet the ECO route's fillers (ECO_FILL_N).
+# Filler pieces of this stage get a prefix that no instance uses yet: on the
+# functional ECO's layout the base's hold ECO (HOLD_FILL_N) and the ECO route
+# (ECO_FILL_N) have both left fillers, and a restored filler whose name is
+# taken cannot be made.
+set names [lmap inst [$block getInsts] {$inst getName}]
 set ::eco_fill_prefix HOLD_FILL
+for {set round 2} {[lsearch -glob $names ${::eco_fill_prefix}_*] >= 0} {incr round} {
+    set ::eco_fill_prefix HOLD${round}_FILL
+}
 set snapshot [eco_begin]
 
 set cells_before [llength [$block getInsts]]
