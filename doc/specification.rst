@@ -808,13 +808,20 @@ by case analysis, and in ``shift`` both are held at 1 and both clocks run at
 
 The design is full scan with the ASAP7 ``SDFHx1`` flop. Chains are stitched by
 location after placement, one set of chains for each clock domain, at about 400
-flops a chain. Each partition has 12 chains, and the top has 10 of its own (9 on
+flops a chain, and from release 1.2 dealt out again on the built clock tree
+before timing repair (``SCAN_ORDER = tree``, ``flow/common/scan_order.tcl``):
+the leaves of each clock are cut west to east into runs of equal flop count,
+one a chain, and within a chain the leaves are taken latest first and the
+flops of a leaf by a nearest-neighbour path, so that no shift hop is captured
+by a later leaf than launched it. The ports keep their bits and the chains
+their lengths. Release 1.1 kept the order by location. Each partition has 12 chains, and the top has 10 of its own (9 on
 ``clk`` and 1 on ``hclk``), which gives 4 x 12 + 10 = 58 scan ports. The chains
 of partition p use scan port bits 12p to 12p + 11, and the top's own chains use
 bits 48 to 57, with bit 57 on ``hclk``. The trial synthesis has 5,005 flops in a
 partition, 417 or 418 a chain, and about 500 on the top's ``hclk`` chain. Chain i
-of a partition covers the i-th twelfth of its flops by x, running north on the
-west half of its strip and back south on the east half.
+of a partition covers the i-th twelfth of its flops by x (by leaf from release
+1.2), running north on the west half of its strip and back south on the east
+half in the order by location.
 
 The flops of the two reset synchronizers are left out of the chains, because
 ASAP7 has no scan flop with an asynchronous reset.

@@ -77,6 +77,58 @@ set added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "ECO: $added hold buffers"
 
 set result [eco_finish $snapshot $reports/5_3_hold_drc.rpt {} -droute_end_iter 64]
+
+# ------------------------------------------------------------------------------
+# Nets left open
+# ------------------------------------------------------------------------------
+# The detailed router can leave an ECO net without wires (on the functional
+# ECO's layout, one of the five nets of its hold buffer). As the top's stage
+# 5_4_opens does, a full global route, which passes over nets that have wires,
+# gives such nets guides, and a second ECO route takes them, freed through
+# the pin file, with every other wire kept.
+proc open_nets {names} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL" || ![llength [eco_wire_shapes $net]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+set opens [open_nets [dict get $result changed]]
+if {[llength $opens]} {
+    puts "ECO: [llength $opens] nets without wires: [lmap net $opens {$net getName}]"
+    foreach net $opens {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -allow_congestion
+    foreach net $opens {
+        if {![llength [$net getGuides]]} {
+            error "ECO: the global router gave [$net getName] no guides"
+        }
+    }
+    set channel [open $::eco_pin_file a]
+    foreach net $opens {
+        set iterm [lindex [$net getITerms] 0]
+        puts $channel "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    close $channel
+    set ::eco_fill_prefix ${::eco_fill_prefix}_OPENS
+    set snapshot [eco_begin]
+    set result [eco_finish $snapshot $reports/5_3_hold_opens_drc.rpt {} -droute_end_iter 64]
+    set left [open_nets [lmap net $opens {$net getName}]]
+    if {[llength $left]} {
+        error "ECO: [llength $left] nets still without wires: [lmap net $left {$net getName}]"
+    }
+    puts "ECO: [llength $opens] nets routed again, every one has a wire"
+}
 if {[dict get $result open]} {
     error "ECO route left [dict get $result open] nets open"
 }
