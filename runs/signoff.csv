@@ -1,57 +1,57 @@
 name,figure,value
 galeras,bench_tile31_cycles,34076
-galeras,cell_area_um2,4488.1
+galeras,cell_area_um2,4315.93
 galeras,core_area_um2,94711.7
 galeras,die_area_um2,95914.5
 galeras,excepted_endpoints,2384
 galeras,exceptions,8
-galeras,hold_slack_ns,-0.006133
+galeras,hold_slack_ns,0.001836
 galeras,max_delays_ns,10.943
 galeras,period_ns,0.943
-galeras,power_mw,220.019
-galeras,setup_slack_ns,0.016806
+galeras,power_mw,220.177
+galeras,setup_slack_ns,0.043541
 galeras,synth_cells,26234
 galeras,timed_endpoints,22594
-galeras,wire_length_um,340564
+galeras,wire_length_um,343468
 galeras_eco,bench_tile31_clear_cycles,34076
 galeras_eco,bench_tile31_cycles,33957
-galeras_eco,cell_area_um2,4531.04
+galeras_eco,cell_area_um2,4315.93
 galeras_eco,core_area_um2,94711.7
 galeras_eco,die_area_um2,95914.5
 galeras_eco,excepted_endpoints,2384
 galeras_eco,exceptions,8
-galeras_eco,hold_slack_ns,0.002346
+galeras_eco,hold_slack_ns,0.001951
 galeras_eco,max_delays_ns,10.943
 galeras_eco,period_ns,0.943
-galeras_eco,power_mw,223.617
-galeras_eco,setup_slack_ns,0.030084
+galeras_eco,power_mw,223.32
+galeras_eco,setup_slack_ns,0.043541
 galeras_eco,synth_cells,26234
 galeras_eco,timed_endpoints,22634
-galeras_eco,wire_length_um,342332
+galeras_eco,wire_length_um,343468
 galeras_part,bench_tile31_cycles,34076
-galeras_part,cell_area_um2,4785.67
+galeras_part,cell_area_um2,4668.46
 galeras_part,core_area_um2,14808.6
 galeras_part,die_area_um2,15349.8
 galeras_part,excepted_endpoints,0
 galeras_part,exceptions,2
-galeras_part,hold_slack_ns,0.005374
+galeras_part,hold_slack_ns,0.005255
 galeras_part,period_ns,0.943
-galeras_part,power_mw,41.3309
-galeras_part,setup_slack_ns,0.041251
+galeras_part,power_mw,41.2549
+galeras_part,setup_slack_ns,0.046272
 galeras_part,synth_cells,30518
 galeras_part,timed_endpoints,21344
-galeras_part,wire_length_um,183895
+galeras_part,wire_length_um,187227
 galeras_part_eco,bench_tile31_clear_cycles,34076
 galeras_part_eco,bench_tile31_cycles,33957
-galeras_part_eco,cell_area_um2,4797.64
+galeras_part_eco,cell_area_um2,4680.5
 galeras_part_eco,core_area_um2,14808.6
 galeras_part_eco,die_area_um2,15349.8
 galeras_part_eco,excepted_endpoints,0
 galeras_part_eco,exceptions,2
-galeras_part_eco,hold_slack_ns,0.002926
+galeras_part_eco,hold_slack_ns,0.005232
 galeras_part_eco,period_ns,0.943
-galeras_part_eco,power_mw,42.1276
-galeras_part_eco,setup_slack_ns,0.039182
+galeras_part_eco,power_mw,42.0487
+galeras_part_eco,setup_slack_ns,0.045809
 galeras_part_eco,synth_cells,30829
 galeras_part_eco,timed_endpoints,21428
-galeras_part_eco,wire_length_um,184478
+galeras_part_eco,wire_length_um,187788

@@ -11,90 +11,103 @@ store ports and a 32-bit AHB-Lite slave.
 
 ![Top level after routing](runs/galeras_route.png)
 
-Release 1.1. Both revisions are signed off at both levels from one
-uninterrupted `make signoff THREADS=8` of commit 65edc5d in an empty build
-folder on a clean clone (run 019): `SIGNOFF PASS galeras_part` (29 checks),
-`SIGNOFF PASS galeras` (30), `SIGNOFF PASS galeras_part_eco` (30) and
-`SIGNOFF PASS galeras_eco` (30), and `signoff run --release` passes on all
-four. Scan shift, four-state reset and flat timing pass. One project target
-misses: the top's clock insertion and register skew. RTL was frozen at commit
-5ec69cf with the partition outline fixed at 151.2 x 101.52 um (see the
-specification, section RTL freeze).
+Release 1.2 (hold-buffer recovery). Both revisions are built at both levels
+with the scan chains ordered on the built clock tree, and each configuration
+was signed off with `signoff run --record` on that build (run 021):
+`SIGNOFF PASS galeras_part` (28 checks), `SIGNOFF PASS galeras` (29),
+`SIGNOFF PASS galeras_part_eco` (29) and `SIGNOFF PASS galeras_eco` (29). The
+design holds 6,934 hold buffers, against 17,247 in release 1.1, and both
+power goals hold. Scan shift, four-state reset and flat timing pass. One
+project target misses: the top's clock insertion and register skew. The
+release run of release 1.2, one uninterrupted `make signoff` at the commit
+that holds run 021's recorded figures, with `--release` on all four, is run
+022; until its record lands, release 1.1 (run 019, commit 65edc5d) is the
+last state signed off from one run. RTL was frozen at commit 5ec69cf with the
+partition outline fixed at 151.2 x 101.52 um (see the specification, section
+RTL freeze).
 
-Changes since release 1.0 (run 018): the ECO top's configuration has no
-frozen section (its database is a copy of the base top's, so the section
-compared a file with itself; `make eco-top` compares every final file and
-both abstracts instead), which closes `galeras_eco`; `make eco-part` now
-compares the ECO partition's supply wiring and bank placements with the
-base's, shape by shape (`tools/grid_compare.py`), and the result stands in
-the ECO hand-off; the release comes from one run. RTL, floorplan and flow
-are unchanged, and every sign-off figure equals run 018's. Commits after
-65edc5d add the run records, measurement scripts (`make hold-trace`, `make
-clock-arrivals`) and the `SCAN_ORDER` setting, whose default runs the
-release's flow; that default was not run again after the change.
+Changes since release 1.1 (run 019): `SCAN_ORDER=tree` is the default at both
+levels (the chains are dealt out again on the built tree, latest leaf first);
+the final stage of both levels reads the constraints again after the
+extracted parasitics, so the flow's final report times the port budgets as
+sign-off does (top setup +42.8 ps against sign-off's +43.5 ps, where release
+1.1 gave +4.5 against +30.1); the ECO partition gets the base's hold ECO
+stage after its route (its new flag flop `reduce_first` missed hold by
+0.7 ps without it), which now also routes again any net that the router
+leaves without wires; `tools/check_targets.py` counts hold buffers against
+1,450 a partition and 2,825 in the top. Two clock trials (port registers on
+leaves of their own, a faster branch to the partitions) were measured and not
+adopted (run 021, sections 4 and 5).
 
 ## Targets and results
 
-Figures come from the sign-off runs of run 019 (the release run of commit
-65edc5d) unless the row says otherwise.
+Release 1.1 figures come from the sign-off runs of run 019 (the release run
+of commit 65edc5d), release 1.2 figures from the recording sign-off runs of
+run 021 (commits 4a9f764 for the base, 1c11ce5 for the ECO revision), unless
+the row says otherwise. "Base" and "ECO" are the two revisions.
 
-| Target | Specification | Base revision | ECO revision | Run |
-|---|---|---|---|---|
-| Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | partition +41.3 ps, top +30.1 ps | partition +39.2 ps, top +30.1 ps | 019 |
-| Hold, every corner | slack >= 0 | partition +5.4 ps, top +2.1 ps | partition +2.9 ps, top +2.3 ps | 019 |
-| Partition clock insertion and register skew | 300 ps, 47.2 ps | 273.7 ps, 39.7 ps (flow's routed clock report) | as base (tree frozen) | 019 |
-| Top clock insertion and register skew | 300 ps, 47.2 ps | 489.8 ps, 74.9 ps (miss, three attempts) | as base (top unchanged) | 019 |
-| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 43.8 ps | partition 42.4 ps, top 43.8 ps | 019 |
-| 31x31 four-channel tile | at most 34,500 cycles | 34,076 | 33,957 without the clear, 34,076 with it | 019 |
-| Partition outline | 151.2 x 101.52 um, at most 15,350 um2 | 15,349.8 um2, 47.3% | the same | 019 |
-| ECO cells moved | at most 2% of the partition | n/a | 0 moved, 78 added (21 flops, 57 gates) | 019 |
-| ECO power grid and banks | unchanged | n/a | 36,157 supply wires and vias and 4 bank placements equal to the base's | 019 |
-| Cells, all levels | about 120,000 | 137,777 | 138,897 | 019 |
-| Routing | no violations | partition 0, top 0 | partition 0, top 0 | 019 |
-| Static IR drop | 1.5% a level, 3% added | partition 0.79%, top 1.31% | partition 0.80%, top 1.34% | 019 |
-| Power, tile workload | reported | partition 41.3 mW, top 220.5 mW | partition 42.1 mW, top 223.6 mW | 019 |
-| Mutants | 85%, 70% in control | partition 93.3% / 85.0%, top 100% / 90.0% | partition 93.3% / 80.0%, top 100% / 90.0% | 019 |
-| Coverage | 90% lines and branches | partition 100% / 100%, top 99.2% / 98.2% | partition 100% / 100%, top 99.2% / 98.2% | 019 |
-| Sign-off | SIGNOFF PASS, `--release` | partition PASS, top PASS | partition PASS, top PASS | 019 |
+| Target | Specification | Release 1.1 (run 019) | Release 1.2 (run 021) |
+|---|---|---|---|
+| Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | base: partition +41.3 ps, top +30.1 ps; ECO: partition +39.2 ps, top +30.1 ps | base: partition +46.3 ps, top +43.5 ps; ECO: partition +45.8 ps, top +43.5 ps |
+| Hold, every corner | slack >= 0 | base: partition +5.4 ps, top +2.1 ps; ECO: partition +2.9 ps, top +2.3 ps | base: partition +5.3 ps, top +1.8 ps; ECO: partition +5.2 ps, top top +2.0 ps |
+| Hold buffers | at most 1,450 a partition and 2,825 in the top (release 1.2 goal) | 2,899 a partition, 5,651 in the top, 17,247 in all | 1,073 a partition, 2,642 in the top, 6,934 in all (ECO partition 1,074) |
+| Power, tile workload | at most release 1.0's (41.3 mW, 220.5 mW) | base: partition 41.33 mW, top 220.46 mW; ECO: 42.13 mW, 223.62 mW | base: partition 41.25 mW, top 220.18 mW; ECO: 42.05 mW, 223.32 mW |
+| Partition clock insertion and register skew | 300 ps, 47.2 ps | 273.7 ps, 39.7 ps (flow's routed clock report) | 274.5 ps, 40.7 ps (the same report) |
+| Top clock insertion and register skew | 300 ps, 47.2 ps | 489.8 ps, 74.9 ps (miss, three attempts) | 494.6 ps, 80.7 ps (miss, four attempts) |
+| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 43.8 ps | partition 42.2 ps, top 56.9 ps |
+| 31x31 four-channel tile | at most 34,500 cycles | base 34,076; ECO 33,957 without the clear, 34,076 with it | the same |
+| Partition outline | 151.2 x 101.52 um, at most 15,350 um2 | 15,349.8 um2, 47.3% | the same |
+| ECO cells moved | at most 2% of the partition (660, then 641 for release 1.2's 32,099) | 0 moved, 78 added (21 flops, 57 gates) | 0 moved, 79 added (21 flops, 57 gates, 1 hold buffer) |
+| ECO power grid and banks | unchanged | 36,157 supply wires and vias and 4 bank placements equal to the base's | the same comparison passes |
+| Cells, all levels | about 120,000 | 137,777 logic cells (ECO 138,897); 167,386 placed | 137,777 logic cells (ECO 138,897); 157,934 placed |
+| Routing | no violations | partition 0, top 0 (both revisions) | the same |
+| Static IR drop | 1.5% a level, 3% added | base: partition 0.79%, top 1.31%; ECO: 0.80%, 1.34% | base: partition 0.79%, top 1.31%; ECO: 0.82%, 1.34% |
+| Mutants | 85%, 70% in control | partition 93.3% / 85.0% (ECO 80.0% in control), top 100% / 90.0% | the same |
+| Coverage | 90% lines and branches | partition 100% / 100%, top 99.2% / 98.2% | the same |
+| Sign-off | SIGNOFF PASS, `--release` | all four PASS, `--release` PASS (one run) | all four PASS on run 021's build; the release run is run 022 |
 
 ## What is closed and what is open
 
 Closed: specification, interface and review table, model, RTL (frozen),
 bench, mutants and coverage in CI, sign-off of both levels of both
-revisions with `--release` (run 019), both clock trees (the partition's
-under both targets), the post-route hold ECO of both levels, which routes
-only the nets it changes, the functional ECO of the partition (`make
-eco-part`, equivalence proved, 0 cells moved, 78 added, supply wiring and
-bank placements equal to the base's), flat timing, scan shift and
-four-state reset, hand-off views of both revisions (`make handoff`, `make
-handoff REVISION=eco`) and the integration notes (`doc/integration.rst`).
+revisions (release 1.1 with `--release` from one run, run 019; release 1.2
+on run 021's build, run 021), both clock trees (the partition's under both
+targets), the post-route hold ECO of both levels, which routes only the nets
+it changes, the functional ECO of the partition (`make eco-part`,
+equivalence proved, 0 cells moved, 78 cells and 1 hold buffer added, supply
+wiring and bank placements equal to the base's), flat timing, scan shift and
+four-state reset, the hold-buffer goals (1,073 a partition against 1,450,
+2,642 in the top against 2,825) and power goals (41.25 mW and 220.18 mW
+against release 1.0's 41.3 and 220.5), the flow's final report timed as
+sign-off times (section 6 of run 021), hand-off views of both revisions
+(`make handoff`, `make handoff REVISION=eco`) and the integration notes
+(`doc/integration.rst`).
 
 Open:
 
-- The top's clock insertion and register skew (489.8 ps and 74.9 ps against
+- Release 1.2's own release run (run 022): one uninterrupted `make signoff`
+  at the commit that holds run 021's recorded figures, then `--release` on
+  all four configurations and both hand-offs.
+- The top's clock insertion and register skew (494.6 ps and 80.7 ps against
   300 ps and 47.2 ps, `tools/check_targets.py`) miss. Its registers must meet
-  the partitions' registers, about 230 ps after partition clock pins that the
-  branches reach 140 to 230 ps after the top's pin. Three attempts are
-  recorded (stock tree, 30 um clusters, the designed tree; runs 011 and 017),
-  and the miss is listed in `signoff/pending` under a project key. `make
-  signoff` exits non-zero on it, since `make checks` fails 1 of 13 targets.
+  the partitions' registers, about 250 ps after partition clock pins that the
+  branch reaches 159 to 172 ps after the top's pin. Four attempts are
+  recorded (stock tree, 30 um clusters, the designed tree, a `BUFx24` branch
+  to the partitions; runs 011, 017 and 021), and the miss is listed in
+  `signoff/pending` under a project key. `make signoff` exits non-zero on
+  it, since `make checks` fails 1 of 15 targets.
+- The 830 hold buffers on each partition's port input registers stay: moving
+  those registers to earlier leaves widens the register skew towards or past
+  47.2 ps for a gain of 79 to 190 buffers (run 021, section 4). The top's
+  largest share is register data (1,215: partition outputs into
+  `g_drain[].captured` and the store port's shifting assembly registers).
 - The hold ECO's own open count misses a net that the router leaves with an
-  empty wire. Stage `5_4_opens` finds and routes such nets (the same two on
-  the release builds of runs 018 and 019); the router's cause was not found.
-- The flow's own final timing report reads the constraints before the
-  extracted parasitics, so the port budgets count from a reference register
-  chosen on estimated arrivals: it gives `st_ready` to
-  `u_store_port.outstanding[1]` +4.5 ps where sign-off gives +30.1 ps (run
-  019, section 5). Closure is judged on sign-off's figures; the flow's
-  report is not yet aligned.
-- Hold buffers are 12.5% of the placed cells (2,899 a partition, 5,651 in
-  the top); their trace by end point is in run 019. Most sit on shift hops
-  between clock leaves. `SCAN_ORDER=tree` orders the chains on the built
-  tree; on the partition alone it left 1,073 hold buffers (run 020, 28
-  sign-off checks pass, `record` fails against release 1.1's figures). It
-  is not yet built at the top or released, so the default stays
-  `location`, the order of release 1.1. The 830 buffers on the partition's
-  port input registers and the top's register-data buffers are untouched.
+  empty wire. Stage `5_4_opens` at the top and the partition's hold ECO
+  stage find and route such nets (one in the top and one in the ECO
+  partition in run 021); the router's cause was not found.
+- The flow's final report loads all three corners, so one port-budget
+  reference register serves them all, where sign-off takes one a corner
+  (0.7 ps apart at the top's worst setup path in run 021).
 
 ## Use
 
@@ -118,13 +131,15 @@ KLayout and Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 | `make eco-synth` | Synthesis of the ECO revision's partition (`build/eco/galeras_part/synth.v`) |
 | `make eco-part eco-views` | The functional ECO on the routed base partition, its power grid and bank comparison with the base (`reports/grid.txt`), and its views (`build/eco/galeras_part/`) |
 | `make hold-trace`, `make LEVEL=... clock-arrivals CORNER=SS` | Hold buffers of both levels by what they end on; clock arrivals at macro clock pins, leaves and registers of one level at one corner |
+| `make LEVEL=galeras_part port-leaves-trial`, `make LEVEL=galeras partition-branch-trial` | The two clock trials of run 021 on the built databases, in `build/trials/`; the flow does not use them |
 | `make LEVEL=galeras eco-top` | The ECO revision's top: the base top with the ECO partition streamed in (`build/eco/galeras/`) |
 | `signoff run signoff/galeras_part_eco.toml` | Sign-off of the ECO revision (then `signoff/galeras_eco.toml`) |
 
 Every stage saves a database under `build/LEVEL/` and reruns only when the
 content of its inputs changes. `THREADS` (default 4) pins the thread count.
-`SCAN_ORDER` (default `location`, as released; `tree` orders the chains on
-the built clock tree, run 020) sets the scan order of both levels.
+`SCAN_ORDER` (default `tree`, from release 1.2: the chains are ordered on the
+built clock tree; `location` keeps release 1.1's order by location) sets the
+scan order of both levels.
 
 ## Layout of the repository
 
