@@ -25,8 +25,9 @@ levels are the same in both revisions.
 
 Both revisions are signed off at both levels (``SIGNOFF PASS`` on
 ``galeras_part``, ``galeras``, ``galeras_part_eco`` and ``galeras_eco``,
-release run 019). Every figure below is measured on the databases of the
-release run (run 019), from which the views of section 10 are written.
+release 1.2; the recording runs of run 021, and the release run 022 of the
+same commit). Every figure below is measured on the databases of run 021,
+from which the views of section 10 are written.
 
 
 2. Outlines
@@ -181,14 +182,14 @@ comes on top of these figures and must fit in the remaining 0.90%.
 ====================  ==========  ======================  =====
 Part of the grid      Limit       Measured                Run
 ====================  ==========  ======================  =====
-Partition grid        1.5%        0.79% (5.51 mV)         019
-Top grid              1.5%        1.31% (9.20 mV)         019
-Both, added           3.0%        2.10%                   019
+Partition grid        1.5%        0.79% (5.56 mV)         021
+Top grid              1.5%        1.31% (9.18 mV)         021
+Both, added           3.0%        2.11%                   021
 ====================  ==========  ======================  =====
 
-On the tile workload at TT, sign-off reports 220.5 mW for the top with its
-partitions and 41.3 mW for each partition (run 019). In the ECO revision the
-partition's drop is 0.80% and the top's 1.34%, at 42.1 mW and 223.6 mW.
+On the tile workload at TT, sign-off reports 220.2 mW for the top with its
+partitions and 41.3 mW for each partition (run 021). In the ECO revision the
+partition's drop is 0.82% and the top's 1.34%, at 42.0 mW and 223.3 mW.
 
 
 6. Clocks, resets and modes
@@ -208,16 +209,16 @@ hclk     shift  10,000 ps    75 ps          8 ps
 
 Each clock is distributed by the macro's own tree from its pin. The mean
 arrival of each clock at its port registers is given in the table below
-(port skew of the sign-off runs of run 019). The port budgets of section 7 count from this
+(port skew of the sign-off runs of run 021). The port budgets of section 7 count from this
 arrival, not from the clock pin, so the chip's launching and capturing
 registers must be balanced against it.
 
 =============================  ==========  ==========  ==========
 Mean register arrival          SS          TT          FF
 =============================  ==========  ==========  ==========
-``clk`` at the top             418.4 ps    317.4 ps    260.1 ps
-``hclk`` at the top            246.9 ps    188.1 ps    154.7 ps
-``clk`` inside a partition     230.8 ps    177.7 ps    148.3 ps
+``clk`` at the top             421.8 ps    322.1 ps    265.4 ps
+``hclk`` at the top            246.4 ps    187.6 ps    154.3 ps
+``clk`` inside a partition     230.4 ps    177.5 ps    148.1 ps
 =============================  ==========  ==========  ==========
 
 ``rst_n`` and ``hresetn`` are active low and may be asserted asynchronously.
@@ -374,7 +375,8 @@ them up to date.
 and the ECO top's Liberty and resolved SDC are timed on the top's layout with
 the ECO partition's views. Beside the two level folders it hands off the ECO
 script (``galeras_part.patch``, ``eco_logic.py``, ``eco_place.py``,
-``eco_route.tcl`` of the partition and the common one, in their folders), the ECO's own
+``eco_route.tcl`` of the partition and the common one, and the hold ECO's
+``extract.tcl`` and ``hold_eco.tcl``, in their folders), the ECO's own
 reports (logic, placement with each new cell's position, scan chains with
 their order and length), and ``eco_result.txt``: the equivalence result, the
 frozen-layout result and the counts of moved, added, removed and resized
@@ -419,7 +421,7 @@ None of them changes the outline, pins, supply or timing views.
 ============================  ====================================================  ========
 Miss                          Figure                                                Run
 ============================  ====================================================  ========
-Clock insertion, top          latest register at 489.8 ps and 74.9 ps of register   019
+Clock insertion, top          latest register at 494.6 ps and 80.7 ps of register   021
                               skew against the project's 300 ps and 47.2 ps
 ============================  ====================================================  ========
 

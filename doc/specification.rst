@@ -1094,6 +1094,24 @@ and the bank write data needs no chain because every write data path runs
 through the add. Both findings and the worst add-cycle path are recorded in
 run 007.
 
+Release 1.2 orders the chains on the built tree (section 6.4), which takes
+most shift hops off the hold repair. The release builds hold the counts in
+the table below (runs 019 and 021); the goal of release 1.2 is at most half
+of release 1.0's at each level, counted by ``tools/check_targets.py``.
+
+=====================  ===========  =========  ===========  ========  ======
+Level                  Scan inputs  Register   SRAM inputs  Mixed or  Total
+                       only         data                    logic
+=====================  ===========  =========  ===========  ========  ======
+Partition (run 019)    1,200        913        0            786       2,899
+Partition (run 021)    120          880        0            73        1,073
+Top (run 019)          2,967        1,555      479          650       5,651
+Top (run 021)          263          1,458      624          297       2,642
+=====================  ===========  =========  ===========  ========  ======
+
+Here register data counts port input registers too, and mixed counts the
+buffers that lead to a scan input and to logic.
+
 
 9. Verification
 ===============
