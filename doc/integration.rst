@@ -25,9 +25,9 @@ levels are the same in both revisions.
 
 Both revisions are signed off at both levels (``SIGNOFF PASS`` on
 ``galeras_part``, ``galeras``, ``galeras_part_eco`` and ``galeras_eco``,
-release 1.2; the recording runs of run 021, and the release run 022 of the
-same commit). Every figure below is measured on the databases of run 021,
-from which the views of section 10 are written.
+release 1.2, release run 022 of commit f7fcb83). Every figure below is
+measured on the databases of run 021, which run 022 repeats figure for
+figure; the views of section 10 are written from run 022's databases.
 
 
 2. Outlines

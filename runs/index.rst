@@ -40,6 +40,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 019  release 1.1, one run                sign-off       +30.1     0         +2.1       0         0    4,531
 020  galeras_part, scan order on tree    sign-off       +46.3     0         +5.3       0         0    4,668
 021  release 1.2 candidate, both levels  sign-off       +43.5     0         +1.8       0         0    4,316
+022  release 1.2, one run                sign-off       +43.5     0         +1.8       0         0    4,316
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -73,3 +74,4 @@ The records below give the tool lines, the cause and the fix of each run.
    019-release
    020-partition-scan-order
    021-release-candidate
+   022-release
