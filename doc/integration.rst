@@ -25,9 +25,10 @@ levels are the same in both revisions.
 
 Both revisions are signed off at both levels (``SIGNOFF PASS`` on
 ``galeras_part``, ``galeras``, ``galeras_part_eco`` and ``galeras_eco``,
-release 1.2, release run 022 of commit f7fcb83). Every figure below is
-measured on the databases of run 021, which run 022 repeats figure for
-figure; the views of section 10 are written from run 022's databases.
+release 1.2, release run 023 of commit 3c338fc, which holds the same design
+and flow files as commit f7fcb83). Every figure below is measured on the
+databases of run 021, which runs 022 and 023 repeat figure for figure; the
+views of section 10 are written from run 023's databases.
 
 
 2. Outlines

@@ -41,6 +41,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 020  galeras_part, scan order on tree    sign-off       +46.3     0         +5.3       0         0    4,668
 021  release 1.2 candidate, both levels  sign-off       +43.5     0         +1.8       0         0    4,316
 022  release 1.2, one run                sign-off       +43.5     0         +1.8       0         0    4,316
+023  release 1.2, one run, all four      sign-off       +43.5     0         +1.8       0         0    4,316
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -75,3 +76,4 @@ The records below give the tool lines, the cause and the fix of each run.
    020-partition-scan-order
    021-release-candidate
    022-release
+   023-release

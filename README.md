@@ -12,19 +12,20 @@ store ports and a 32-bit AHB-Lite slave.
 ![Top level after routing](runs/galeras_route.png)
 
 Release 1.2 (hold-buffer recovery). Both revisions are built at both levels
-by one uninterrupted `make signoff THREADS=8` of commit f7fcb83 in an empty
-build folder on a clean clone (run 022), whose figures equal the recording
-runs of run 021: `SIGNOFF PASS galeras_part` (29 checks), `SIGNOFF PASS
-galeras` (30) and `SIGNOFF PASS galeras_part_eco` (30) in that run, and
-`signoff run --release` passes on all four configurations. The release run's
-own `galeras_eco` sign-off failed when the machine killed one of its sessions
-for memory, taken by work started beside it; run again alone on the same
-build it gives `SIGNOFF PASS galeras_eco` (30). A release run with all four passing inside it is
-still owed. The design holds 6,934 hold buffers, against 17,247 in release
-1.1, and both power goals hold. Scan shift, four-state reset and flat timing
-pass. One project target misses: the top's clock insertion and register
-skew. RTL was frozen at commit 5ec69cf with the partition outline fixed at
-151.2 x 101.52 um (see the specification, section RTL freeze).
+by one uninterrupted `make signoff THREADS=8` of commit 3c338fc in an empty
+build folder on a clean clone with nothing else running (run 023), whose
+figures equal the recording runs of run 021: `SIGNOFF PASS galeras_part`
+(29 checks), `SIGNOFF PASS galeras` (30), `SIGNOFF PASS galeras_part_eco`
+(30) and `SIGNOFF PASS galeras_eco` (30) in that run, and `signoff run
+--release` passes on all four configurations. Commit 3c338fc holds the same
+design, flow and sign-off files as commit f7fcb83, whose release run (run
+022) lost one sign-off session to memory taken by work beside it; only
+documents, run records and pictures differ. The design holds 6,934 hold
+buffers, against 17,247 in release 1.1, and both power goals hold. Scan
+shift, four-state reset and flat timing pass. One project target misses: the
+top's clock insertion and register skew. RTL was frozen at commit 5ec69cf
+with the partition outline fixed at 151.2 x 101.52 um (see the
+specification, section RTL freeze).
 
 Changes since release 1.1 (run 019): `SCAN_ORDER=tree` is the default at both
 levels (the chains are dealt out again on the built tree, latest leaf first);
@@ -42,14 +43,14 @@ adopted (run 021, sections 4 and 5).
 ## Targets and results
 
 Release 1.1 figures come from the sign-off runs of run 019 (the release run
-of commit 65edc5d), release 1.2 figures from the sign-off runs of run 022
-(the release run of commit f7fcb83), which equal those that run 021 recorded,
+of commit 65edc5d), release 1.2 figures from the sign-off runs of run 023
+(the release run of commit 3c338fc), which equal those that run 021 recorded,
 unless the row says otherwise. "Base" and "ECO" are the two revisions.
 
-| Target | Specification | Release 1.1 (run 019) | Release 1.2 (run 022) |
+| Target | Specification | Release 1.1 (run 019) | Release 1.2 (run 023) |
 |---|---|---|---|
 | Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | base: partition +41.3 ps, top +30.1 ps; ECO: partition +39.2 ps, top +30.1 ps | base: partition +46.3 ps, top +43.5 ps; ECO: partition +45.8 ps, top +43.5 ps |
-| Hold, every corner | slack >= 0 | base: partition +5.4 ps, top +2.1 ps; ECO: partition +2.9 ps, top +2.3 ps | base: partition +5.3 ps, top +1.8 ps; ECO: partition +5.2 ps, top top +2.0 ps |
+| Hold, every corner | slack >= 0 | base: partition +5.4 ps, top +2.1 ps; ECO: partition +2.9 ps, top +2.3 ps | base: partition +5.3 ps, top +1.8 ps; ECO: partition +5.2 ps, top +2.0 ps |
 | Hold buffers | at most 1,450 a partition and 2,825 in the top (release 1.2 goal) | 2,899 a partition, 5,651 in the top, 17,247 in all | 1,073 a partition, 2,642 in the top, 6,934 in all (ECO partition 1,074) |
 | Power, tile workload | at most release 1.0's (41.3 mW, 220.5 mW) | base: partition 41.33 mW, top 220.46 mW; ECO: 42.13 mW, 223.62 mW | base: partition 41.25 mW, top 220.18 mW; ECO: 42.05 mW, 223.32 mW |
 | Partition clock insertion and register skew | 300 ps, 47.2 ps | 273.7 ps, 39.7 ps (flow's routed clock report) | 274.5 ps, 40.7 ps (the same report) |
@@ -64,13 +65,13 @@ unless the row says otherwise. "Base" and "ECO" are the two revisions.
 | Static IR drop | 1.5% a level, 3% added | base: partition 0.79%, top 1.31%; ECO: 0.80%, 1.34% | base: partition 0.79%, top 1.31%; ECO: 0.82%, 1.34% |
 | Mutants | 85%, 70% in control | partition 93.3% / 85.0% (ECO 80.0% in control), top 100% / 90.0% | the same |
 | Coverage | 90% lines and branches | partition 100% / 100%, top 99.2% / 98.2% | the same |
-| Sign-off | SIGNOFF PASS, `--release` | all four PASS, `--release` PASS (one run) | `--release` PASS on all four; in the release run three PASS and `galeras_eco` killed for memory, `SIGNOFF PASS galeras_eco` (30) alone |
+| Sign-off | SIGNOFF PASS, `--release` | all four PASS, `--release` PASS (one run) | all four PASS in one run, `--release` PASS |
 
 ## What is closed and what is open
 
 Closed: specification, interface and review table, model, RTL (frozen),
 bench, mutants and coverage in CI, sign-off of both levels of both
-revisions with `--release` (release 1.2, run 022; release 1.1 from one run,
+revisions with `--release` (release 1.2, run 023; release 1.1 from one run,
 run 019), both clock trees (the partition's under both
 targets), the post-route hold ECO of both levels, which routes only the nets
 it changes, the functional ECO of the partition (`make eco-part`,
@@ -85,10 +86,6 @@ sign-off times (section 6 of run 021), hand-off views of both revisions
 
 Open:
 
-- Release 1.2's release run (run 022) failed its own `galeras_eco` sign-off
-  on a session killed for memory by work run beside it; `--release` passes
-  on all four and the rerun alone gives `SIGNOFF PASS galeras_eco` (30), but one release run with
-  all four passing inside it, with nothing beside it, is still owed.
 - The top's clock insertion and register skew (494.6 ps and 80.7 ps against
   300 ps and 47.2 ps, `tools/check_targets.py`) miss. Its registers must meet
   the partitions' registers, about 250 ps after partition clock pins that the
