@@ -98,4 +98,6 @@ release folder, one after the other, and both passed
 4. CI
 =====
 
-CI_LINES
+The CI dry run of commit 3ba524d (this record's first commit, which adds
+documents only to 3c338fc): ``.ci/run`` with an empty HOME on a clean clone
+passed 14 of 14 steps in 376 s.
