@@ -1249,7 +1249,49 @@ unknown, which is the case of review finding R4.
 From the tenth core edge of the reset, and the fifth ``hclk`` edge for the
 AHB outputs, the checks in the table below hold at every edge.
 
-==========================  =========================================
+==========================  ================================================
+Signals                     Check
+==========================  ================================================
+Core port controls          ``ld_ready``, ``st_valid``, ``st_last`` and
+                            ``done`` never unknown
+AHB outputs                 ``hreadyout`` and ``hresp`` never unknown
+Partition drain             ``drn_rvalid`` never unknown, and ``drn_rdata``
+                            without an unknown bit while it is high
+Store data                  ``st_data`` without an unknown bit while
+                            ``st_valid`` is high, and each beat equal to its
+                            record
+Beats of a tile             the count of the record (64 and 256), with
+                            ``st_last`` on the last
+==========================  ================================================
+
+The drained words are checked as well as ``st_data``, because the
+requantizer's clamp turns an unknown sum into a known byte in the RTL. The
+check was seen to fail on each of the bad inputs in the table below, which
+``make check-tests`` runs again.
+
+==========================  ================================================
+Bad input                   Result
+==========================  ================================================
+``+skip_reset``             no reset, control outputs unknown, 0 of 2 tiles
+``+x_input=ld_data``        unknown load data, ``st_data`` and drained words
+                            unknown
+``+flip_pixel``             bit 7 of the first pixel of each channel
+                            inverted, 4 beats of each tile differ from the
+                            record
+``XSIM_KERNEL_ROUNDED``     the sequencer's K rounded up to whole row groups,
+                            so the lanes of kernel rows K and up send
+                            updates, and every beat is unknown
+No file list                could not run, reported as a failure
+==========================  ================================================
+
+On the current RTL the run passes in about 15 s, with all 320 beats equal to
+their records. The run checks the RTL only. An unknown condition of an
+``if`` takes the ``else`` branch in simulation, so an unknown value can be
+hidden behind a condition. The netlist is simulated from random and all-ones
+starts by the sign-off gate-level check instead. One reset, two kernel sizes
+and the pin start are run, and neither a reset during a tile nor an AHB
+start is.
+
 
 10. RTL freeze
 ==============

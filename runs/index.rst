@@ -36,7 +36,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 015  galeras_part, rebuilt clock tree    sign-off       +41.3     0         +5.4       0         0    4,786
 016  galeras_part, functional ECO        sign-off       +39.2     0         +2.9       0         0    4,798
 017  galeras, tree, port margin, ECO     sign-off       +15.9     0         +2.0       0         0    4,504
-018  both levels, both revisions        sign-off       +30.1     0         +2.1       0         0    4,531
+018  both levels, both revisions         sign-off       +30.1     0         +2.1       0         0    4,531
 019  release 1.1, one run                sign-off       +30.1     0         +2.1       0         0    4,531
 020  galeras_part, scan order on tree    sign-off       +46.3     0         +5.3       0         0    4,668
 021  release 1.2 candidate, both levels  sign-off       +43.5     0         +1.8       0         0    4,316
