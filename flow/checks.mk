@@ -10,7 +10,7 @@ CHECK_TEST_STAGE ?= 3_place
 CHECK_TEST_ONLY  ?= scan,x,flat,targets
 CHECK_LOGS        = build/checks/logs
 
-.PHONY: checks check-scan check-x check-flat check-targets check-tests hold-trace clock-arrivals port-leaves-trial partition-branch-trial
+.PHONY: checks check-scan check-x check-flat check-targets check-spares check-tests hold-trace clock-arrivals port-leaves-trial partition-branch-trial
 
 # ------------------------------------------------------------------------------
 # Commands
@@ -28,6 +28,17 @@ reset_x_sim = set -o pipefail; python3 tools/reset_x_sim.py | tee $(CHECK_LOGS)/
 flat_timing = set -o pipefail; python3 tools/flat_timing.py --threads $(THREADS) \
     $(if $(filter final,$(CHECK_STAGE)),,--placed $(CHECK_STAGE)) | tee $(CHECK_LOGS)/flat_timing.log
 
+# Spares of each final database against the insertion record of its base
+SPARE_DATABASES = galeras_part:build/galeras_part galeras:build/galeras galeras_part:build/eco/galeras_part
+define spare_checks
+set -o pipefail; status=0; count=0; for pair in $(SPARE_DATABASES); do \
+    base=build/$${pair%%:*}/reports; count=$$((count + 1)); \
+    $(OPENROAD_PYTHON) tools/check_spares.py --places $$base/spare_places.json $$base/spares.json \
+        $${pair#*:}/$(CHECK_STAGE).odb 2>&1 | grep -v "ORD-0039" || status=1; \
+done > $(CHECK_LOGS)/spares.log; \
+if [ $$status = 0 ]; then echo "PASS: spares unchanged in $$count databases"; else echo "FAIL: spares"; fi \
+    | tee -a $(CHECK_LOGS)/spares.log
+endef
 check_targets = set -o pipefail; $(OPENROAD_PYTHON) tools/check_targets.py --stage $(CHECK_STAGE) 2>&1 \
     | grep -v "ORD-0039" | tee $(CHECK_LOGS)/targets.log
 
@@ -49,6 +60,10 @@ check-flat:
 check-targets:
 	@mkdir -p $(CHECK_LOGS)
 	@$(check_targets)
+
+check-spares:
+	@mkdir -p $(CHECK_LOGS)
+	@$(spare_checks)
 
 check-tests:
 	@mkdir -p $(CHECK_LOGS)
@@ -108,7 +123,7 @@ partition-branch-trial:
 
 # Every check runs even when an earlier one fails, and the verdict needs a
 # passing last line in each log.
-CHECK_NAMES = scan_galeras_part scan_galeras reset_x flat_timing targets
+CHECK_NAMES = scan_galeras_part scan_galeras reset_x flat_timing targets spares
 
 checks:
 	@mkdir -p $(CHECK_LOGS)
@@ -118,6 +133,7 @@ checks:
 	-@$(reset_x_sim)
 	-@$(flat_timing)
 	-@$(check_targets)
+	-@$(spare_checks)
 	@failed=0; for name in $(CHECK_NAMES); do \
 	    verdict=$$(tail -n 1 $(CHECK_LOGS)/$$name.log 2>/dev/null); \
 	    echo "$$name: $${verdict:-FAIL: no log}"; \

@@ -131,16 +131,29 @@ $(T)/3_1_global_place.odb: $(T)/3_1_global_place.digest
 	$(call run,$(T)/logs/3_1_global_place.log,$(OPENROAD) flow/top/global_place.tcl)
 	@grep -E "^(worst slack|tns)" $(T)/logs/3_1_global_place.log || true
 
-$(T)/3_2_scan.digest: $(T)/3_1_global_place.odb flow/part/scan_stitch.py FORCE
+# Spare groups beside the requantizers' output stages, the AHB-Lite slave,
+# the configuration crossing, the sequencer and the store port, and wherever a
+# row is still out of reach
+export SPARE_REACH_UM = 25
+$(T)/3_1_spares.digest: $(T)/3_1_global_place.odb flow/common/spares.py FORCE
+	$(call digest,$(VT) $(SPARE_REACH_UM))
+$(T)/3_1_spares.odb: $(T)/3_1_spares.digest
+	$(call run,$(T)/logs/3_1_spares.log,$(OPENROAD_PYTHON) flow/common/spares.py \
+	    --manifest $(T)/reports/spares.json --report $(T)/reports/spares.txt $(T)/3_1_global_place.odb $@)
+	@tail -n 1 $(T)/reports/spares.txt
+
+$(T)/3_2_scan.digest: $(T)/3_1_spares.odb flow/part/scan_stitch.py FORCE
 	$(call digest,$(SCAN_GROUPS))
 $(T)/3_2_scan.odb: $(T)/3_2_scan.digest
 	$(call run,$(T)/logs/3_2_scan_stitch.log,$(OPENROAD_PYTHON) flow/part/scan_stitch.py \
-	    --report $(T)/reports/scan_chains.txt $(T)/3_1_global_place.odb $@)
+	    --report $(T)/reports/scan_chains.txt $(T)/3_1_spares.odb $@)
 
-$(T)/3_place.digest: $(T)/3_2_scan.odb flow/top/place.tcl flow/top/ports.tcl $(TOP_TIMING_INPUTS) FORCE
+$(T)/3_place.digest: $(T)/3_2_scan.odb flow/top/place.tcl flow/top/ports.tcl tools/check_spares.py \
+                     $(TOP_TIMING_INPUTS) FORCE
 	$(call digest,$(SIGNOFF_MODE))
 $(T)/3_place.odb: $(T)/3_place.digest
 	$(call run,$(T)/logs/3_3_place.log,$(OPENROAD) flow/top/place.tcl)
+	$(call spare_check,$(T),$@,--record)
 	@cat $(T)/reports/3_place_slack.txt
 
 $(T)/place.png: $(T)/3_place.odb flow/top/picture.py flow/common/layout_picture.py
@@ -153,6 +166,7 @@ $(T)/4_cts.digest: $(T)/3_place.odb flow/top/cts.tcl flow/top/clock.tcl flow/com
 	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS) $(PORT_HOLD_MARGIN_PS) $(SCAN_GROUPS) $(SCAN_ORDER))
 $(T)/4_cts.odb: $(T)/4_cts.digest
 	$(call run,$(T)/logs/4_cts.log,$(OPENROAD) flow/top/cts.tcl)
+	$(call spare_check,$(T),$(T)/4_cts.odb)
 	@head -n 2 $(T)/reports/clock_tree.txt
 
 # ------------------------------------------------------------------------------
@@ -162,12 +176,14 @@ $(T)/5_1_grt.digest: $(T)/4_cts.odb flow/top/global_route.tcl flow/top/routing_v
 	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(T)/5_1_grt.odb: $(T)/5_1_grt.digest
 	$(call run,$(T)/logs/5_1_grt.log,$(OPENROAD) flow/top/global_route.tcl)
+	$(call spare_check,$(T),$(T)/5_1_grt.odb)
 	@cat $(T)/reports/5_1_grt_slack.txt
 
 $(T)/5_route.digest: $(T)/5_1_grt.odb flow/top/route.tcl FORCE
 	$(call digest,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(T)/5_route.odb: $(T)/5_route.digest
 	$(call run,$(T)/logs/5_2_route.log,$(OPENROAD) flow/top/route.tcl)
+	$(call spare_check,$(T),$(T)/5_route.odb)
 	@grep -E "Total wire length|Number of violations" $(T)/logs/5_2_route.log | tail -n 2
 
 # Hold ECO on the routed database
@@ -186,6 +202,7 @@ $(T)/5_3_eco.odb: $(T)/5_3_eco.digest
 	        { tail -n 40 $(T)/logs/5_3_eco_$$round.log; exit 1; }; \
 	done
 	@grep -E "^(After|worst|tns)" $(T)/reports/5_3_eco_after.txt
+	$(call spare_check,$(T),$(T)/5_3_eco.odb)
 
 # Nets that the hold ECO left without wires
 $(T)/5_4_opens.digest: $(T)/5_3_eco.odb flow/top/opens.tcl flow/top/routing_view.tcl \
@@ -193,6 +210,7 @@ $(T)/5_4_opens.digest: $(T)/5_3_eco.odb flow/top/opens.tcl flow/top/routing_view
 	$(call digest,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(T)/5_4_opens.odb: $(T)/5_4_opens.digest
 	$(call run,$(T)/logs/5_4_opens.log,$(OPENROAD) flow/top/opens.tcl)
+	$(call spare_check,$(T),$(T)/5_4_opens.odb)
 	@grep -E "^OPENS" $(T)/logs/5_4_opens.log
 
 # ------------------------------------------------------------------------------
@@ -202,6 +220,7 @@ $(T)/final.digest: $(T)/5_4_opens.odb flow/top/finish.tcl flow/top/clock.tcl $(T
 	$(call digest,$(SIGNOFF_MODE))
 $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/final.digest
 	$(call run,$(T)/logs/6_finish.log,$(OPENROAD) flow/top/finish.tcl)
+	$(call spare_check,$(T),$(T)/final.odb)
 	@cat $(T)/reports/6_final_slack.txt
 
 # The partitions' own GDS stands in for their abstract

@@ -14,6 +14,7 @@ import layout_picture  # noqa: E402
 
 # Units by instance name, first match wins
 RULES = [
+    (r"^spare_", "spare cells"),
     (r"g_bank.*u_sram$", "bank macros"),
     (r"g_lane\[0", "lane 0"),
     (r"g_lane\[1", "lane 1"),
@@ -28,7 +29,7 @@ RULES = [
     (r"hold\d", "hold buffers"),
     (r"(input\d|output\d|[a-z_]+_q[\[$]|drn_rdata|drn_rvalid|scan_en_port|test_mode_port)", "port rows"),
 ]
-FLOW_UNITS = ("bank macros", "clock tree", "hold buffers")
+FLOW_UNITS = ("bank macros", "clock tree", "hold buffers", "spare cells")
 
 LEGEND = [
     ("bank macros",     (70, 110, 200)),
@@ -43,6 +44,7 @@ LEGEND = [
     ("clear and drain", (140, 86, 75)),
     ("port rows",       (148, 103, 189)),
     ("hold buffers",    (227, 119, 194)),
+    ("spare cells",     (255, 0, 255)),
     ("clock tree",      (23, 190, 207)),
     ("other logic",     (127, 127, 127)),
 ]

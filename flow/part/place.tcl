@@ -55,6 +55,13 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# Spares keep their legalized places from here on
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "spare_*" [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------

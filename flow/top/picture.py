@@ -14,6 +14,7 @@ import layout_picture  # noqa: E402
 
 # Units by instance name, first match wins
 RULES = [
+    (r"^spare_", "spare cells"),
     (r"u_part\d$", "partitions"),
     (r"g_(tile|kernel)\[\d\]\..*u_ram$", "SRAMs"),
     (r"(clkbuf|clknet|clkload|delaybuf|partition_clock_trunk|u_part\d_clock_driver|register_clock_pad)",
@@ -30,7 +31,7 @@ RULES = [
     (r"(u_ahb_slave|u_config_cdc)", "AHB slave and CDC"),
     (r"(u_core_reset|u_fabric_reset|part_rst_n)", "resets"),
 ]
-FLOW_UNITS = ("partitions", "SRAMs", "clock tree", "hold buffers", "port buffers")
+FLOW_UNITS = ("partitions", "SRAMs", "clock tree", "hold buffers", "port buffers", "spare cells")
 
 LEGEND = [
     ("partitions",        (150, 150, 165)),
@@ -45,6 +46,7 @@ LEGEND = [
     ("AHB slave and CDC", (188, 189, 34)),
     ("resets",            (0, 0, 128)),
     ("hold buffers",      (227, 119, 194)),
+    ("spare cells",       (255, 0, 255)),
     ("port buffers",      (90, 90, 90)),
     ("clock tree",        (23, 190, 207)),
     ("other logic",       (190, 190, 190)),
