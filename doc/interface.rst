@@ -265,6 +265,8 @@ Register   Bits     Field             Reset   Meaning
 CTRL       [0]      START             0       write 1 to request an AHB tile, reads 0
 CTRL       [1]      CLEAR_ON_START    1       clear the banks at the start of a tile
 CTRL       [2]      KSET              0       kernel set used by the next tile
+CTRL       [3]      RELU              0       store negative results as 0 (metal-only
+                                              revision, reads 0 in the others)
 STATUS     [0]      BUSY              0       an AHB-started tile is waiting or running
 STATUS     [1]      CORE_RESET        live    the core is in reset
 STATUS     [2]      CONFIG_PENDING    1       a copy to the core is in flight
@@ -276,9 +278,11 @@ SCALEc     [15:0]   SCALE             1       unsigned multiplier
 SCALEc     [21:16]  SHIFT             0       right shift 0 to 63, rounded
 =========  =======  ================  ======  =========================================
 
-A write to CTRL sets CLEAR_ON_START and KSET from the same word, also when it
-carries START, so a start is written together with the wanted values of both
-bits (0x3 starts a tile with the clear on and kernel set 0).
+A write to CTRL sets CLEAR_ON_START, KSET and RELU from the same word, also
+when it carries START, so a start is written together with the wanted values of
+these bits (0x3 starts a tile with the clear on, kernel set 0 and RELU off).
+RELU exists only in the metal-only revision. In the base and ECO revisions bit
+3 is reserved, reads 0 and ignores writes.
 
 STATUS.CORE_RESET follows the synchronized core reset through a two-flop
 synchronizer. STATUS.CONFIG_PENDING reads 1 from an accepted write until the

@@ -36,6 +36,11 @@ revision, a functional change made after netlist freeze, the first update of
 each accumulator in a tile does not read the bank, so the clear is no longer
 needed (section 3.5).
 
+The metal-only revision is the base revision with one change in the top's RTL,
+an output ReLU that CTRL.RELU turns on (section 4.6). Its layout is to be the
+routed base top, changed only in metal on spare cells, with the partitions
+untouched.
+
 The main figures of the design are listed in the table below.
 
 ===============================  ==============================================
@@ -401,9 +406,9 @@ A tile runs the steps below, in this order.
 6. ``done`` is given (pin start) or STATUS.BUSY is cleared (AHB start) once the
    last beat has been accepted.
 
-The top is the same in both revisions, and so is the clear command. Each
-revision has its own tile-start sequence in the NPU software, as given in the
-table below.
+The top is the same in the base and ECO revisions, and so is the clear
+command. Each revision has its own tile-start sequence in the NPU software, as
+given in the table below.
 
 ========  ===============================================  =====================
 Revision  Tile-start sequence                              Bank value at the
@@ -469,6 +474,40 @@ reaches the core before a start is taken. A start in a withdrawn copy is dropped
 and clears STATUS.BUSY. After a fabric reset the first copy waits three more
 ``hclk`` cycles, so that a copy cut by the reset has its acknowledge back first.
 The handshake assumes that ``clk`` is at least as fast as ``hclk``.
+
+
+4.6 Output ReLU in the metal-only revision
+------------------------------------------
+
+In the metal-only revision each requantizer can clip its results at zero. With
+CTRL.RELU set, a result that is negative after rounding and clamping (step 4 of
+section 4.4) is stored as 0, and every other result is stored as it is. With
+the bit cleared every result equals the base revision's bit for bit. The ReLU
+reads only the sign bit of the clamped byte, so it sits in front of the
+existing result register of the fifth stage and adds no stage or cycle.
+
+RELU is held in the AHB slave and reaches the core with the rest of the
+register set (section 4.5). It is the most significant bit of the
+configuration word, so every field of the base revision keeps its bit in the
+shadow and in the core copy. It takes effect at the next start after its write
+has been copied, like every other field, and never changes during a tile. The
+registers that the change adds are listed in the table below.
+
+===================  ====================  ========  ==============================
+Unit                 Register              Clock     Reset value
+===================  ====================  ========  ==============================
+AHB slave            ``relu`` (CTRL[3])    ``hclk``  0, synchronous, fabric reset
+Configuration CDC    ``shadow[233]``       ``hclk``  none, like the whole shadow
+Configuration CDC    ``core_config[233]``  ``clk``   0 (``CONFIG_RESET``), core
+                                                     reset
+===================  ====================  ========  ==============================
+
+The configuration word grows from 233 to 234 bits. The four ``result``
+registers keep their names and widths, and only their input changes to
+``(relu && next[7]) ? 0 : next``, where ``next`` is the base revision's rounded
+and clamped byte. Every register of the base revision thus keeps its name and
+position, so the layout change, made by hand on spare cells, can be proved
+equivalent to the patched RTL register by register.
 
 
 5. Floorplan
@@ -739,6 +778,81 @@ After placement the flow adds 4,593 hold buffers, 1,290 clock tree cells and
 most of them serve the scan shift paths rather than the SRAM inputs (section
 8.4). The corrected plan of the top is therefore about 26,300 cells after
 synthesis and 32,000 placed.
+
+
+5.4 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a change found after the
+base layers are made can be wired in metal and vias alone. Each group holds
+the cells listed in the table below, in LVT like the logic around it. The
+gates' inputs are tied to the group's own TIELO cell and their outputs are
+left open. The TIEHI cell gives a logic one to a gate that is taken into use.
+
+=================  =====================  =======  ======================================
+Role               Cell                   Count    Use in a change
+=================  =====================  =======  ======================================
+Inverter           INVx2                  2        inversion, polarity of a flop's QN
+NAND, NOR          NAND2x1, NOR2x1        2 each   any function, with the inverters
+AOI, OAI           AOI21x1, OAI21x1       1 each   and-or logic, NAND2 with one input low
+AO, OA             AO21x1, OA21x2         1 each   AND2, OR2, or a mux with a NOR2
+XOR                XOR2x1                 1        compare, parity
+Buffer             BUFx2, BUFx4           1 each   repeater, hold delay
+Tie                TIELOx1, TIEHIx1       1 each   the group's own constants
+Flop               SDFHx1                 0 or 1   a register, in groups that serve them
+=================  =====================  =======  ======================================
+
+The groups are created after global placement, beside the logic that the
+placer has put in place, and are legalized with the rest of the cells at
+placement. From then on they are fixed. The gates carry dont_touch. The
+flops do not, because a dont_touch flop stops the clock tree builder. A
+spare flop is the design's scan flop: its D is tied low, its clock pin is on
+the clock net of the nearest register of its hot spot, and the scan stitching
+puts it in a chain like any other flop, so the chain checks and the scan
+shift simulation hold for it too. No spare flop has an asynchronous reset,
+since the design's resets are synchronous and a reset is made with a spare
+gate.
+
+The groups are placed in two passes. First come the hot spots, the logic
+that a late fix most likely touches, with groups at the k-means centres of
+their placed cells. Then coverage groups are added, each where it brings the
+most row points within the reach of a group, until no row point is farther
+than 1.2 times the reach from one. Sites within 6 um of an SRAM are left out,
+so that no group blocks a memory's pin access, and the bank keep-outs are
+placement blockages. The plan of each level is given in the table below.
+
+=====================  ====================================  ====================================
+Item                   Partition                             Top
+=====================  ====================================  ====================================
+Hot spots              logic of each bank (forwarded add     output stage of each requantizer,
+                       and write), 3 groups a bank           AHB-Lite slave, configuration
+                                                             crossing (2), sequencer, store port
+Spare flops            8, two a bank, on the gated datapath  6 on ``clk`` (requantizer outputs,
+                       clock of the bank registers           sequencer, store port), 3 on ``hclk``
+                                                             (AHB-Lite slave, crossing)
+Reach                  21 um                                 25 um
+Groups                 21                                    24
+Spare cells            323                                   369
+=====================  ====================================  ====================================
+
+The partition's groups come to about 1% of its placed cells. The top's spine
+is used to only about a fifth, so coverage sets its count there, at about
+1.2% of its placed cells. The partition's spare flops sit on the banks' gated
+clock because its only free registers are the port rows along the south edge.
+Spare flops hung on that tree from all over the core lengthened it, which in
+the first build cost 300 more hold buffers on the port inputs and put the
+tile power over its goal. At the top the AHB-Lite slave and the
+configuration crossing are clocked by ``hclk`` and the requantizers, sequencer
+and store port by free ``clk`` leaves, so each change there finds a spare
+flop on its own clock.
+
+A change takes a spare of the type it needs, nearest first and, for a
+register, on the register's own clock. A register that sits behind a clock
+gate becomes a free-running spare flop with a spare mux under the gate's
+enable. Logic with no spare of its type is rewritten in the types that the
+groups hold. The flow checks the spares at every stage from placement on
+(``tools/check_spares.py``): their count, masters, places, ties and clocks
+must equal those recorded at insertion and legalization.
 
 
 6. Clocks, resets and modes
@@ -1203,6 +1317,27 @@ On the patched RTL all twelve runs pass, and the workload run prints
 both narrow tiles of ``shapes`` on a partition that decodes pass 0 at the bank
 from the pass number at the port (run 013).
 
+The metal-only revision's testbench is the base testbench with a patch, run on
+the patched top RTL with the base partition. The sign-off bench takes at most
+twelve runs, so the ReLU tiles extend the ``requant`` run instead of forming a
+run of their own. Their results are written by the model's metal revision to a
+file of their own, which the testbench reads into its result array from word
+12,288, above the base revision's records. The runs that the patch extends are
+listed in the table below.
+
+==============  ==============================================================
+Run             Added in the metal-only revision
+==============  ==============================================================
+requant         tiles with RELU set: K = 7 over 32 x 32 outputs, K = 31 over
+                6 x 10 and K = 0 over the banks that the K = 31 tile left,
+                with results on both sides of zero and in both clamps, then
+                ``rq_base`` again with RELU cleared
+ahb             CTRL reads 0x0000_000C right after 0xFFFF_FFFC is written,
+                then RELU is cleared and read back
+ahb_reset       RELU set before the fabric reset reads 0 after it, and the
+                next tile runs without the ReLU
+==============  ==============================================================
+
 
 9.2 Scan shift simulation
 -------------------------
@@ -1344,3 +1479,9 @@ synthesis on the patched copy. The layout change is a script on the base
 revision's routed partition, with the floorplan, macros, pins, power grid and
 clock tree frozen, and at most 2% of the partition's cells moved. The top's RTL
 and layout do not change.
+
+The metal-only revision (section 4.6) is built the same way from the patches
+in ``eco/metal``. ``make metal-rtl`` applies them to a copy in ``build/metal``,
+and ``make metal-synth`` runs the top's own synthesis on it, which gives the
+reference netlist for the equivalence proof of the layout change. The
+partition RTL is the base revision's.

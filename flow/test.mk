@@ -7,9 +7,10 @@
 # build/ci/NAME.result.
 
 CI_DIR  = build/ci
-CI_JOBS = ci-function-part ci-function-top ci-flow ci-units ci-function-part-eco ci-function-top-eco
+CI_JOBS = ci-function-part ci-function-top ci-flow ci-units ci-function-part-eco ci-function-top-eco \
+          ci-function-top-metal
 
-.PHONY: test ci-eco-rtl $(CI_JOBS)
+.PHONY: test ci-eco-rtl ci-metal-rtl $(CI_JOBS)
 
 test:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
@@ -48,6 +49,13 @@ ci-function-part-eco: ci-eco-rtl
 ci-function-top-eco: ci-eco-rtl
 	$(call step,function_top_eco,signoff run signoff/galeras_eco.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff_top_eco)
 
+# The same checks on the metal-only revision, whose top reads its own copy
+ci-metal-rtl:
+	$(call step,metal_rtl,$(MAKE) --no-print-directory metal-rtl)
+
+ci-function-top-metal: ci-metal-rtl
+	$(call step,function_top_metal,signoff run signoff/galeras_metal.toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/signoff_top_metal)
+
 # Partition flow through placement, then the early runs of both levels. The
 # top's netlist black-boxes the partition, so it needs no partition views.
 ci-flow:
@@ -63,3 +71,4 @@ ci-units:
 	$(call step,handoff_check,python3 tests/handoff_check_test.py)
 	$(call step,grid_compare,python3 tests/grid_compare_test.py)
 	$(call step,model_eco,python3 model/galeras_model.py --check --revision eco)
+	$(call step,model_metal,python3 model/galeras_model.py --check --revision metal)

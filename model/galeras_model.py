@@ -40,8 +40,9 @@ PLAN_OVERHEAD = 996
 TILE31_LIMIT  = 34500
 
 # Revisions: the ECO revision writes the first update of each accumulator
-# in a tile without reading the bank
-REVISIONS = ("base", "eco")
+# in a tile without reading the bank. The metal revision is the base with the
+# output ReLU of CTRL.RELU, which reads 0 in the other two.
+REVISIONS = ("base", "eco", "metal")
 
 
 def signed(value, bits):
@@ -63,7 +64,7 @@ class UnknownResult(Exception):
 
 class Config:
     def __init__(self, kernel=31, height=32, width=32, clear=True, kernel_set=0,
-                 bias=(0, 0, 0, 0), scale=(1, 1, 1, 1), shift=(0, 0, 0, 0)):
+                 bias=(0, 0, 0, 0), scale=(1, 1, 1, 1), shift=(0, 0, 0, 0), relu=False):
         assert 0 <= kernel <= MAX_KERNEL
         assert 1 <= height <= MAX_TILE and 1 <= width <= MAX_TILE
         assert kernel_set in (0, 1)
@@ -77,16 +78,17 @@ class Config:
         self.bias = [signed(b, 32) for b in bias]
         self.scale = list(scale)
         self.shift = list(shift)
+        self.relu = bool(relu)
 
     def replace(self, **changes):
         fields = dict(kernel=self.kernel, height=self.height, width=self.width,
                       clear=self.clear, kernel_set=self.kernel_set, bias=self.bias,
-                      scale=self.scale, shift=self.shift)
+                      scale=self.scale, shift=self.shift, relu=self.relu)
         fields.update(changes)
         return Config(**fields)
 
     def ctrl_word(self):
-        return (int(self.clear) << 1) | (self.kernel_set << 2)
+        return (int(self.clear) << 1) | (self.kernel_set << 2) | (int(self.relu) << 3)
 
     def shape_word(self):
         return self.kernel | (self.height - 1) << 5 | (self.width - 1) << 10
@@ -110,14 +112,16 @@ class Config:
         ctrl = regs[REG_CTRL]
         return Config(kernel=shape & 31, height=(shape >> 5 & 31) + 1,
                       width=(shape >> 10 & 31) + 1, clear=ctrl >> 1 & 1,
-                      kernel_set=ctrl >> 2 & 1,
+                      kernel_set=ctrl >> 2 & 1, relu=ctrl >> 3 & 1,
                       bias=[regs[REG_BIAS + 4 * c] for c in range(CHANNELS)],
                       scale=[regs[REG_SCALE + 4 * c] & 0xFFFF for c in range(CHANNELS)],
                       shift=[regs[REG_SCALE + 4 * c] >> 16 & 63 for c in range(CHANNELS)])
 
     def __repr__(self):
+        # relu only where set, so that the records of the other revisions keep their text
         return (f"K{self.kernel} {self.height}x{self.width} clear={int(self.clear)} "
-                f"kset={self.kernel_set} bias={self.bias} scale={self.scale} shift={self.shift}")
+                f"kset={self.kernel_set}{' relu=1' if self.relu else ''} bias={self.bias} "
+                f"scale={self.scale} shift={self.shift}")
 
 
 RESET_CONFIG = Config()
@@ -186,7 +190,7 @@ def schedule_report(kernel, height, width):
 # Requantization
 # ------------------------------------------------------------------------------
 
-def requantize(accumulator, bias, scale, shift, fault=None):
+def requantize(accumulator, bias, scale, shift, fault=None, relu=False):
     value = signed(accumulator, 32) + signed(bias, 32)
     product = value * scale
     if shift == 0:
@@ -200,7 +204,10 @@ def requantize(accumulator, bias, scale, shift, fault=None):
                 result += 1
         elif remainder > half or (remainder == half and result & 1):
             result += 1
-    return max(-128, min(127, result))
+    result = max(-128, min(127, result))
+    if relu and fault != "relu":
+        result = max(0, result)
+    return result
 
 
 # ------------------------------------------------------------------------------
@@ -325,7 +332,8 @@ class Engine:
         if accumulator is None:
             raise UnknownResult(f"channel {channel} ({y}, {x})")
         return requantize(accumulator, config.bias[channel], config.scale[channel],
-                          config.shift[channel], self.fault)
+                          config.shift[channel], self.fault,
+                          relu=self.revision == "metal" and config.relu)
 
     def store(self, config):
         beats = []
@@ -380,6 +388,7 @@ def direct_results(images, kernels, accumulators, config, revision="base"):
     beats = []
     outputs = [[[0] * config.width for _ in range(config.height)] for _ in range(CHANNELS)]
     fresh = revision == "eco" and config.kernel > 0
+    floor = 0 if revision == "metal" and config.relu else -128
     for c in range(CHANNELS):
         for y in range(config.height):
             for x in range(config.width):
@@ -391,7 +400,7 @@ def direct_results(images, kernels, accumulators, config, revision="base"):
                 accumulators[c][y][x] = total
                 value = signed(total, 32) + config.bias[c]
                 q = round(Fraction(value * config.scale[c], 2 ** config.shift[c]))
-                outputs[c][y][x] = max(-128, min(127, q))
+                outputs[c][y][x] = max(floor, min(127, q))
     for y in range(config.height):
         for block in range(0, config.width, 16):
             for c in range(CHANNELS):
@@ -400,7 +409,7 @@ def direct_results(images, kernels, accumulators, config, revision="base"):
     return beats
 
 
-def random_config(rng):
+def random_config(rng, revision):
     kernel = rng.choice([0, 1, 2, 3, 4, 5, 7, 8, 9, 12, 13, 16, 17, rng.randint(1, 31)])
     area = rng.choice([(32, 32), (4, 8), (8, 7), (5, 9), (32, 1), (12, 2), (9, 3),
                        (rng.randint(1, 32), rng.randint(1, 32))])
@@ -409,8 +418,10 @@ def random_config(rng):
     shift = [rng.choice([0, 1, 2, 3, rng.randint(4, 20), rng.randint(0, 63)]) for _ in range(CHANNELS)]
     scale = [rng.choice([1, 3, rng.randint(0, 0xFFFF)]) for _ in range(CHANNELS)]
     bias = [rng.choice([0, rng.randint(-300, 300), rng.getrandbits(32)]) for _ in range(CHANNELS)]
+    # drawn in the metal revision alone, so that the others keep their cases
+    relu = revision == "metal" and rng.random() < 0.5
     return Config(kernel=kernel, height=area[0], width=area[1], clear=rng.random() < 0.7,
-                  kernel_set=rng.getrandbits(1), bias=bias, scale=scale, shift=shift)
+                  kernel_set=rng.getrandbits(1), bias=bias, scale=scale, shift=shift, relu=relu)
 
 
 def self_check(cases, seed, fault, revision):
@@ -429,7 +440,7 @@ def self_check(cases, seed, fault, revision):
     failures = 0
 
     for case in range(cases):
-        config = random_config(rng)
+        config = random_config(rng, revision)
         if first:
             config = config.replace(clear=True)
             first = False
@@ -472,10 +483,12 @@ def main():
     parser.add_argument("--cases", type=int, default=40)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--revision", choices=REVISIONS, default="base",
-                        help="base, or eco with the first update written without the read data")
-    parser.add_argument("--fault", choices=["mask", "round", "first"],
-                        help="perturb the engine (row mask off, ties away from zero, or the "
-                             "first update taken from lane 1) to show that the check fails")
+                        help="base, eco with the first update written without the read data, "
+                             "or metal with the output ReLU of CTRL.RELU")
+    parser.add_argument("--fault", choices=["mask", "round", "first", "relu"],
+                        help="perturb the engine (row mask off, ties away from zero, the "
+                             "first update taken from lane 1, or the ReLU left out) to show "
+                             "that the check fails")
     parser.add_argument("--cycles", nargs=3, type=int, metavar=("K", "H", "W"),
                         help="print the cycle budget of one tile")
     args = parser.parse_args()

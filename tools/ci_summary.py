@@ -9,7 +9,8 @@ EXPECTED = [
     "function_part", "function_top",
     "eco_rtl", "function_part_eco", "function_top_eco",
     "flow_part", "early_part", "synth_top", "early_top",
-    "memgen", "model", "model_eco",
+    "metal_rtl", "function_top_metal",
+    "memgen", "model", "model_eco", "model_metal",
 ]
 
 
