@@ -62,6 +62,15 @@ define eco_tries
 	done
 endef
 
+# $(call spare_check,BUILD,DATABASE[,--record]): the spares of a stage's
+# database against their insertion record and legalized places
+define spare_check
+	@$(OPENROAD_PYTHON) tools/check_spares.py $(3) --places $(1)/reports/spare_places.json \
+	    $(1)/reports/spares.json $(2) > $(1)/reports/spares_$(notdir $(basename $(2))).txt 2>&1 || \
+	    { cat $(1)/reports/spares_$(notdir $(basename $(2))).txt; exit 1; }
+	@tail -n 1 $(1)/reports/spares_$(notdir $(basename $(2))).txt
+endef
+
 # ------------------------------------------------------------------------------
 # Partition
 # ------------------------------------------------------------------------------
@@ -175,16 +184,29 @@ $(P)/3_1_global_place.odb: $(P)/3_1_global_place.digest
 	$(call run,$(P)/logs/3_1_global_place.log,$(OPENROAD) flow/part/global_place.tcl)
 	@grep -E "^(worst slack|tns)" $(P)/logs/3_1_global_place.log || true
 
-$(P)/3_2_scan.digest: $(P)/3_1_global_place.odb flow/part/scan_stitch.py FORCE
+# Spare groups beside the placed logic, three over each bank's logic and the
+# rest wherever a row is still out of reach. SPARE_FLOPS_PER_BANK is held by
+# the partition's power goal.
+export SPARE_REACH_UM       = 21
+export SPARE_FLOPS_PER_BANK = 2
+$(P)/3_1_spares.digest: $(P)/3_1_global_place.odb flow/common/spares.py FORCE
+	$(call digest,$(VT) $(SPARE_REACH_UM) $(SPARE_FLOPS_PER_BANK))
+$(P)/3_1_spares.odb: $(P)/3_1_spares.digest
+	$(call run,$(P)/logs/3_1_spares.log,$(OPENROAD_PYTHON) flow/common/spares.py \
+	    --manifest $(P)/reports/spares.json --report $(P)/reports/spares.txt $(P)/3_1_global_place.odb $@)
+	@tail -n 1 $(P)/reports/spares.txt
+
+$(P)/3_2_scan.digest: $(P)/3_1_spares.odb flow/part/scan_stitch.py FORCE
 	$(call digest,$(SCAN_GROUPS))
 $(P)/3_2_scan.odb: $(P)/3_2_scan.digest
 	$(call run,$(P)/logs/3_2_scan_stitch.log,$(OPENROAD_PYTHON) flow/part/scan_stitch.py \
-	    --report $(P)/reports/scan_chains.txt $(P)/3_1_global_place.odb $@)
+	    --report $(P)/reports/scan_chains.txt $(P)/3_1_spares.odb $@)
 
-$(P)/3_place.digest: $(P)/3_2_scan.odb flow/part/place.tcl $(TIMING_INPUTS) FORCE
+$(P)/3_place.digest: $(P)/3_2_scan.odb flow/part/place.tcl tools/check_spares.py $(TIMING_INPUTS) FORCE
 	$(call digest,$(SIGNOFF_MODE))
 $(P)/3_place.odb: $(P)/3_place.digest
 	$(call run,$(P)/logs/3_3_place.log,$(OPENROAD) flow/part/place.tcl)
+	$(call spare_check,$(P),$@,--record)
 	@cat $(P)/reports/3_place_slack.txt
 
 $(P)/place.png: $(P)/3_place.odb flow/part/image.py flow/common/layout_picture.py
@@ -195,6 +217,7 @@ $(P)/4_cts.digest: $(P)/3_place.odb flow/part/cts.tcl flow/common/clock_tree.tcl
 	$(call digest,$(SIGNOFF_MODE) $(BANK_MASTER) $(MACRO_PIN_KEEPOUT) $(SCAN_GROUPS) $(SCAN_ORDER))
 $(P)/4_cts.odb: $(P)/4_cts.digest
 	$(call run,$(P)/logs/4_cts.log,$(OPENROAD) flow/part/cts.tcl)
+	$(call spare_check,$(P),$(P)/4_cts.odb)
 	@cat $(P)/reports/4_cts_slack.txt
 
 # Routing. The adjustments are the share of each layer's tracks that global
@@ -209,6 +232,7 @@ $(P)/5_1_grt.digest: $(P)/4_cts.odb flow/part/global_route.tcl $(TIMING_INPUTS) 
 	$(call digest,$(SIGNOFF_MODE) $(ROUTING_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER))
 $(P)/5_1_grt.odb: $(P)/5_1_grt.digest
 	$(call run,$(P)/logs/5_1_global_route.log,$(OPENROAD) flow/part/global_route.tcl)
+	$(call spare_check,$(P),$(P)/5_1_grt.odb)
 	@grep -E "^Total|^M[0-9]" $(P)/logs/5_1_global_route.log | tail -n 8
 	@cat $(P)/reports/5_1_grt_slack.txt
 
@@ -216,6 +240,7 @@ $(P)/5_route.digest: $(P)/5_1_grt.odb flow/part/detail_route.tcl flow/common/lib
 	$(call digest,$(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER))
 $(P)/5_route.odb: $(P)/5_route.digest
 	$(call run,$(P)/logs/5_2_detail_route.log,$(OPENROAD) flow/part/detail_route.tcl)
+	$(call spare_check,$(P),$(P)/5_route.odb)
 	@grep -E "Number of violations|Total wire length" $(P)/logs/5_2_detail_route.log | tail -n 2
 
 # Hold ECO on the routed database, on parasitics extracted in a session of
@@ -228,6 +253,7 @@ $(P)/5_3_hold.odb: $(P)/5_3_hold.digest
 	$(call run,$(P)/logs/5_3_extract.log,$(OPENROAD) flow/part/extract.tcl)
 	@rm -f $(P)/5_3_hold_pins.txt
 	$(call eco_tries,$(P)/logs/5_3_hold.log,$(OPENROAD) flow/part/hold_eco.tcl)
+	$(call spare_check,$(P),$(P)/5_3_hold.odb)
 	@grep -E "^ECO:" $(P)/logs/5_3_hold.log
 
 # Final database, netlist, parasitics and layout
@@ -235,6 +261,7 @@ $(P)/final.digest: $(P)/5_3_hold.odb flow/part/finish.tcl $(TIMING_INPUTS) FORCE
 	$(call digest,$(FILL_CELLS))
 $(FINAL_FILES) &: $(P)/final.digest
 	$(call run,$(P)/logs/6_finish.log,$(OPENROAD) flow/part/finish.tcl)
+	$(call spare_check,$(P),$(P)/final.odb)
 	@grep -E "^(worst slack|tns)" $(P)/reports/6_final_timing.txt
 
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT)_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
@@ -281,6 +308,8 @@ ci: $(P)/3_place.odb
 	@tail -n 1 $(P)/logs/ci_checks.log
 	@$(OPENROAD_PYTHON) tools/check_floorplan.py $(P)/3_place.odb
 	@python3 tests/flow_checks_test.py --database $(P)/3_place.odb
+	@python3 tests/spares_check_test.py --database $(P)/3_place.odb --manifest $(P)/reports/spares.json \
+	    --places $(P)/reports/spare_places.json
 
 endif
 
@@ -293,6 +322,12 @@ include flow/top.mk
 # Functional ECO revision
 # ------------------------------------------------------------------------------
 include flow/eco.mk
+
+# ------------------------------------------------------------------------------
+# Metal-only revision
+# ------------------------------------------------------------------------------
+include flow/metal.mk
+include flow/metal_eco.mk
 
 # ------------------------------------------------------------------------------
 # Landing checks
