@@ -15,8 +15,8 @@ set reports $build_dir/reports
 # ------------------------------------------------------------------------------
 # The tree builder would put the tile buffers, kernel stores and partitions on
 # one macro tree and balance it coarsely against the registers. Their clock
-# pins are taken off before the tree is built. The SRAMs are hung on register
-# leaves after it, and the partitions get a branch of their own.
+# pins are taken off before the tree is built. Each SRAM gets a leaf of its
+# own after it, and the partitions get a branch of their own.
 set sram_pins {}
 set partition_pins {}
 foreach inst [$block getInsts] {
@@ -47,8 +47,22 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets
 
+# ------------------------------------------------------------------------------
+# SRAM leaves
+# ------------------------------------------------------------------------------
+# An SRAM clock pin loads 25 fF, as much as fifty register clock pins, and the
+# nearest register leaf can lie 25 um away. The registers that shared such a
+# leaf saw 56.9 ps of slew at TT once routed (run 023), so each pin gets a
+# twin of its nearest leaf buffer, placed at the pin and fed by the same net.
+source flow/common/clock_tree.tcl
 foreach {pin net} $sram_pins {
     hang_on_nearest_leaf $pin $net
+    set leaf [net_driver [$pin getNet]]
+    set name [regsub -all {\W} [[$pin getInst] getName] _]_leaf
+    set twin [place_new_buffer [$leaf getMaster] $name {*}[iterm_centre $pin]]
+    [input_pin $twin] connect [[input_pin $leaf] getNet]
+    $pin disconnect
+    $pin connect [output_net $twin]
 }
 
 # ------------------------------------------------------------------------------
@@ -62,7 +76,6 @@ foreach {pin net} $sram_pins {
 # four clock gates, which feed each gate through a buffer of its own. Each gate drives a BUFx24 and at most sixteen leaves below it.
 # The branches are then padded at their heads to the latest one, since the
 # builder balances gated branches only coarsely (95 to 101 ps of skew).
-source flow/common/clock_tree.tcl
 set driver_cell [tree_master BUFx24_ASAP7_75t_L]
 set pad_cell    [tree_master $clock_buffer]
 set dbu         [$block getDbUnitsPerMicron]
