@@ -15,7 +15,8 @@ step by step (areas and pin counts, budgets across boundaries and corners, clock
 reset and power plans, and the design's own hazards). Each finding below was
 shown with its failing case and is fixed in the specification unless the table
 says otherwise. R1 to R13 come from the first reading, R14 was found while the
-bank timing was derived, and S1 to S5 come from a second reading of the plan.
+bank timing was derived, S1 to S5 come from a second reading of the plan, and
+M1 to M5 from the reading of the plan for release 1.3.
 
 The findings, their fixes and the runs that cover them are listed in the table
 below.
@@ -206,6 +207,63 @@ below.
      - Bench run ``shapes`` (widths 1, 2 and 3 at height 32, and width 8 at
        heights 4 and 28).
 
+   * - M1
+     - Serious
+     - Release 1.3 plan. Spare flops placed and fixed before global
+       placement with dont_touch. A dont_touch flop stops the clock tree
+       builder, and fixed spares cannot sit beside logic whose place the
+       global placer decides.
+     - Spares are created after global placement with their inputs tied,
+       and fixed once legalized. Gates carry dont_touch, flops do not. A
+       project check on the spare name prefix holds their count, masters,
+       ties, clocks and places after every later stage.
+     - The check at every stage of run 024's partition and top builds, and
+       ``tests/spares_check_test.py`` (a moved, a removed and an untied spare
+       fail).
+   * - M2
+     - Serious
+     - A spare flop with its clock tied, off the chains, or with an
+       asynchronous reset fails the check for unclocked registers, the
+       floorplan check that every flop is a scan flop on a chain, the scan
+       shift simulation and the reset rules. Their clock power counts against
+       a partition with about 45 uW left.
+     - Spare flops are the design's scan flops, on the clock tree and in the
+       chains with D tied. Resets are made with spare gates. The partition's
+       flops sit on the banks' gated clock, and their number was set from the
+       measured power.
+     - Tile power of run 024 (41.272 mW, goal 41.3). The scan shift
+       simulation and the structure checks with spares in have not run yet.
+   * - M3
+     - Serious
+     - A fresh synthesis of the changed RTL diffed against the routed base
+       copies cones several times the change, and RELU inside the
+       configuration word renumbers some 200 register bits.
+     - The patch is written by hand on named nets of the routed base
+       (``flow/top/metal_eco.py``). RELU is the top bit of the configuration
+       word. The resynthesized netlist is only the equivalence reference.
+     - Equivalence of the harness top of run 024 against the changed RTL
+       (pass). Not yet run on a base with spares.
+   * - M4
+     - Serious
+     - The nearest free spare gives the hclk register of RELU a clk spare.
+       The shadow and core-copy bits sit behind clock gates, and the crossing
+       list names the RTL's shadow register.
+     - Spare flops on both clocks at the top, matched by clock root. Gated
+       registers become free-running spares with a spare mux (NOR2 and AO21)
+       under the gate's enable. The spare shadow bit is listed as a
+       qualified crossing under its own name.
+     - Equivalence and frozen clock tree on the harness (pass). Crossings and
+       the full sign-off of the metal-only top have not run yet.
+   * - M5
+     - Serious
+     - The locked bench writes FFFFFFFC to CTRL and expects 00000004 back,
+       and the model has no ReLU option.
+     - A bench patch expects 0000000C and clears RELU before the base tiles.
+       The interface specification's CTRL table gains bit 3, the model a
+       metal revision with ReLU, and the new cases their own folder.
+     - Function checks of ``signoff/galeras_metal.toml`` (bench 12 of 12,
+       RELU tiles of 7 x 7 and 31 x 31 kernels in the ``requant`` run). The
+       netlist of the metal-only revision has not been simulated yet.
 
 2. Checked and found sound
 ==========================

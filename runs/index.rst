@@ -42,6 +42,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 021  release 1.2 candidate, both levels  sign-off       +43.5     0         +1.8       0         0    4,316
 022  release 1.2, one run                sign-off       +43.5     0         +1.8       0         0    4,316
 023  release 1.2, one run, all four      sign-off       +43.5     0         +1.8       0         0    4,316
+024  galeras_part with spare cells       flow final     +46.3     0         +5.1       n/a       n/a  n/a
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -77,3 +78,4 @@ The records below give the tool lines, the cause and the fix of each run.
    021-release-candidate
    022-release
    023-release
+   024-spare-cells

@@ -40,6 +40,31 @@ leaves without wires; `tools/check_targets.py` counts hold buffers against
 leaves of their own, a faster branch to the partitions) were measured and not
 adopted (run 021, sections 4 and 5).
 
+Release 1.3 (spare cells and a metal-only ECO) is in progress and not signed
+off. Release 1.2 above is the signed-off release and is rebuilt from commit
+3c338fc; the flow on main now differs from it, and `make signoff` on main
+has not yet run through. Since release 1.2, main adds:
+
+- spare cell groups at both levels, created after global placement beside
+  the logic and fixed once legalized (specification, section 5.4), with
+  `tools/check_spares.py` at every stage from placement on and in
+  `make checks`. Run 024's partition build: 21 groups, 323 cells (about 1%),
+  8 spare flops on the banks' gated clock, +46.3 / +5.1 ps in the flow's
+  final report, 1,058 hold buffers, tile power 41.272 mW
+  (`signoff ... --only power`). Run 024's top: 24 groups, 369 cells, 6
+  spare flops on `clk` and 3 on `hclk`; its build stopped in the hold ECO
+  (DRT-1231, run 024, section 3);
+- the metal-only revision's function, output ReLU on CTRL bit 3, as RTL and
+  bench patches in `eco/metal/` with the model's `metal` revision and cases
+  in `tests/cases/relu/`; its function checks run in CI
+  (`signoff/galeras_metal.toml`: bench 12 of 12, mutants 30 of 30);
+- the metal-only ECO stage of the top (`make LEVEL=galeras metal-eco`),
+  which has run only on a harness made from run 023's top, where equivalence
+  and the frozen layout (`base_layers`) passed;
+- a leaf buffer of its own for each SRAM clock pin at the top, against the
+  56.9 ps clock slew of run 023 (30.0 ps at the tree stage on run 023's
+  placement; not yet measured after routing).
+
 ## Targets and results
 
 Release 1.1 figures come from the sign-off runs of run 019 (the release run
@@ -99,10 +124,26 @@ Open:
   47.2 ps for a gain of 79 to 190 buffers (run 021, section 4). The top's
   largest share is register data (1,215: partition outputs into
   `g_drain[].captured` and the store port's shifting assembly registers).
-- The hold ECO's own open count misses a net that the router leaves with an
-  empty wire. Stage `5_4_opens` at the top and the partition's hold ECO
-  stage find and route such nets (one in the top and one in the ECO
-  partition in run 021); the router's cause was not found.
+- Release 1.3 is open: the top with spares has not reached its final
+  database (the hold ECO's first round stopped on DRT-1231 at
+  `g_drain[2].captured[27]$_DFF_P_/SI`, and the retry did not take it); no
+  sign-off of any level with spares, no scan shift simulation with spares,
+  no metal-only ECO on a base with spares, no `galeras_metal` sign-off and
+  no hand-off of the metal revision have run. `make signoff` does not yet
+  build or sign off the metal revision, and `make handoff` has no
+  `REVISION=metal`. The first-update ECO revision's top would take the same
+  ReLU change; building that combination is not part of release 1.3.
+- The metal-only stage's global route is a full one over the nets whose
+  wires it destroys, not an incremental one, and it times func mode only.
+  The mutant draw of `galeras_metal` covers the whole design and drew none
+  of the changed lines; faults planted by hand in those lines were caught by
+  the patched bench, but that run is not kept as a check.
+- The partition's unwired net in run 021's ECO hold stage has a found cause:
+  a kept net under a new cell, freed for the ECO, carries no guides after
+  the functional ECO's route, and the router drops such a net. A fix that
+  gives such nets the guides of their own wire is written but not applied or
+  run. The top's case is inside the detailed router (a kept net rewritten
+  with an empty wire) and stays with stage `5_4_opens`.
 - The flow's final report loads all three corners, so one port-budget
   reference register serves them all, where sign-off takes one a corner
   (0.7 ps apart at the top's worst setup path in run 021).
