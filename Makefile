@@ -341,6 +341,7 @@ include flow/test.mk
 # on those views to GDS, the ECO revision of both on the base's databases
 # (the base top and the ECO partition run side by side, as neither reads the
 # other; the top's make output lands in build/signoff/logs/make_top.log),
+# the metal-only revision of the top on the base top's routed database,
 # the sign-off command on each level of each revision (the partition first,
 # since the top's run reads its verdict), then the project's own checks.
 # Every step runs even when an earlier one fails; the target fails if any of
@@ -361,7 +362,9 @@ signoff:
 	wait; cat $(SIGNOFF_LOGS)/make_top.log; \
 	[ "$$(cat $(SIGNOFF_LOGS)/make_top.rc)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) eco-top || status=1; \
-	for level in galeras_part galeras galeras_part_eco galeras_eco; do \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) metal-synth || status=1; \
+	$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) metal-eco || status=1; \
+	for level in galeras_part galeras galeras_part_eco galeras_eco galeras_metal; do \
 	    signoff run signoff/$$level.toml --out build/signoff/$$level > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
 	    echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log)"; \
 	done; \

@@ -13,7 +13,7 @@ HANDOFF_VIEWS   = .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc
 HANDOFF_SCRIPTS ?=
 HANDOFF_EXTRAS  ?=
 
-.PHONY: handoff handoff-levels-base handoff-levels-eco
+.PHONY: handoff handoff-levels-base handoff-levels-eco handoff-levels-metal
 
 # ------------------------------------------------------------------------------
 # Levels of each revision
@@ -48,6 +48,23 @@ handoff-levels-eco: handoff-levels-base
 	@$(MAKE) --no-print-directory THREADS=$(THREADS) eco-synth
 	@$(MAKE) --no-print-directory LEVEL=galeras_part THREADS=$(THREADS) eco-part eco-views
 	@$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) eco-top eco-top-views
+
+# The metal-only revision (make handoff REVISION=metal) takes the top from
+# the metal build folder, after the base's, and the base partition, which the
+# revision leaves untouched (a link to the base's folder). Beside them go the
+# revision's patch and scripts and its report of spares used, nets rerouted,
+# layers changed and timing before and after.
+ifeq ($(REVISION),metal)
+REVISION_BUILD  = build/metal
+HANDOFF_SCRIPTS = eco/metal/galeras.patch flow/top/metal_eco.py flow/top/metal_route.tcl \
+                  flow/common/eco_route.tcl flow/top/metal_timing.tcl flow/top/metal_report.py
+HANDOFF_EXTRAS  = build/metal/galeras/reports/metal_eco.txt \
+                  build/metal/galeras/reports/metal_1_logic.txt
+endif
+handoff-levels-metal: handoff-levels-base
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) metal-synth
+	@$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) metal-eco metal-eco-views
+	@ln -sfn ../galeras_part build/metal/galeras_part
 
 # ------------------------------------------------------------------------------
 # Collection

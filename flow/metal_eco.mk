@@ -5,9 +5,12 @@
 # every cell stays where it is, fill included, and only the nets that the
 # edit touches are routed again. The last stages are the base's own finish,
 # stream and picture steps run on the metal build folder.
-ifeq ($(LEVEL),galeras)
-
+# The metal-only synthesis (make metal-synth) runs the top's flow on the
+# same folder, where these rules would stand over the top's own.
 METAL_ECO_DIR       ?= build/metal/galeras
+ifeq ($(LEVEL),galeras)
+ifneq ($(BUILD_DIR),$(METAL_ECO_DIR))
+
 # The base is named by its full path, so that make takes it as built and
 # never reruns the base flow for it.
 METAL_ECO_BASE      ?= $(CURDIR)/build/galeras/final.odb
@@ -80,9 +83,37 @@ $(METAL_ECO_DIR)/reports/metal_eco.txt: $(METAL_ECO_DIR)/reports/metal_timing_ba
 	    --out $@
 	@cat $@ | head -n 40
 
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The base top's view steps on the metal build folder; the partitions are the
+# base's, untouched by this revision.
+METAL_ECO_VIEWS = $(METAL_ECO_DIR)/views/galeras.lef $(METAL_ECO_DIR)/views/galeras_SS.lib \
+                  $(METAL_ECO_DIR)/views/galeras_TT.lib $(METAL_ECO_DIR)/views/galeras_FF.lib \
+                  $(METAL_ECO_DIR)/views/galeras.v $(METAL_ECO_DIR)/views/galeras.spef \
+                  $(METAL_ECO_DIR)/views/galeras_func.sdc $(METAL_ECO_DIR)/views/galeras_shift.sdc
+.PHONY: metal-eco-views
+metal-eco-views: $(METAL_ECO_VIEWS)
+
+$(METAL_ECO_DIR)/views/galeras.lef: $(METAL_ECO_DIR)/final.odb flow/top/abstract.tcl
+	$(call run,$(METAL_ECO_DIR)/logs/7_abstract_lef.log,env $(METAL_ECO_ENV) ABSTRACT=lef $(OPENROAD) flow/top/abstract.tcl)
+$(METAL_ECO_DIR)/views/galeras_%.sdc: $(METAL_ECO_DIR)/final.odb $(METAL_ECO_DIR)/final.spef flow/top/abstract.tcl \
+                                      $(TOP_TIMING_INPUTS)
+	$(call run,$(METAL_ECO_DIR)/logs/7_sdc_$*.log,env $(METAL_ECO_ENV) ABSTRACT=sdc SIGNOFF_MODE=$* $(OPENROAD) flow/top/abstract.tcl)
+$(METAL_ECO_DIR)/views/galeras_%.lib: $(METAL_ECO_DIR)/views/galeras_func.sdc $(METAL_ECO_DIR)/final.odb \
+                                      $(METAL_ECO_DIR)/final.spef flow/top/abstract.tcl $(TOP_TIMING_INPUTS)
+	$(call run,$(METAL_ECO_DIR)/logs/7_abstract_$*.log,env $(METAL_ECO_ENV) ABSTRACT=$* $(OPENROAD) flow/top/abstract.tcl)
+$(METAL_ECO_DIR)/views/galeras.v: $(METAL_ECO_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(METAL_ECO_DIR)/views/galeras.spef: $(METAL_ECO_DIR)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
 # The ECO script on the base and on two broken copies of it: one without
 # spare flops, one where kernel_set cannot be found. Both must stop it.
 metal-eco-test: $(METAL_ECO_BASE) tests/metal_eco_test.py flow/top/metal_eco.py
 	python3 tests/metal_eco_test.py --base $(METAL_ECO_BASE)
 
+endif
 endif

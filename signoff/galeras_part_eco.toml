@@ -28,7 +28,7 @@ reason = "the 21 first-update flag flops are new clock sinks: seq_first_q at the
 
 [[goal]]
 figure = "cells_moved"
-max    = 641                       # under 2% of the 32,099 cells placed in the base partition with chains ordered on the tree (run 020)
+max    = 648                       # under 2% of the 32,401 cells placed in the base partition with spare cells (run 024)
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -255,6 +255,27 @@ proc eco_pin_nets {skip} {
     return $nets
 }
 
+# The detailed router's error carries only its code (DRT-1231), not the pin,
+# so the router's messages are copied to a file beside ::eco_pin_file and the
+# pin is read back from there. A pin found is written for the next try; any
+# error is raised again, so the stage fails.
+proc eco_detailed_route {label args} {
+    set messages $::eco_pin_file.route.log
+    if {![catch {tee -file $messages [list detailed_route {*}$args]} message]} {
+        return
+    }
+    set channel [open $messages]
+    set text [read $channel]
+    close $channel
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        set channel [open $::eco_pin_file a]
+        puts $channel $pin
+        close $channel
+        puts "$label: $pin has no access point, written to $::eco_pin_file for the next try"
+    }
+    error $message
+}
+
 # ------------------------------------------------------------------------------
 # Wire shapes
 # ------------------------------------------------------------------------------
@@ -324,6 +345,64 @@ proc eco_covered_nets {new_cells skip} {
 }
 
 # ------------------------------------------------------------------------------
+# Guides from wires
+# ------------------------------------------------------------------------------
+# A net that the router must route again needs guides, and the router leaves
+# a net without them open. A kept net freed for the ECO carries none when the
+# database comes from an earlier ECO route, which clears them (the functional
+# ECO's layout). Such a net gets the guides of its own wire, one
+# global-routing cell wider on each side for the detour round a new cell.
+proc eco_guide_box {box grid die} {
+    lassign $box x1 y1 x2 y2
+    lassign $grid x0 y0 pitch_x pitch_y
+    lassign $die dx1 dy1 dx2 dy2
+    set gx1 [expr {$x0 + (($x1 - $x0) / $pitch_x - 1) * $pitch_x}]
+    set gy1 [expr {$y0 + (($y1 - $y0) / $pitch_y - 1) * $pitch_y}]
+    set gx2 [expr {$x0 + (($x2 - $x0) / $pitch_x + 2) * $pitch_x}]
+    set gy2 [expr {$y0 + (($y2 - $y0) / $pitch_y + 2) * $pitch_y}]
+    return [odb::new_Rect [expr {max($gx1, $dx1)}] [expr {max($gy1, $dy1)}] \
+                        [expr {min($gx2, $dx2)}] [expr {min($gy2, $dy2)}]]
+}
+
+proc eco_guides_from_wire {net} {
+    set block [ord::get_db_block]
+    set gcells [$block getGCellGrid]
+    set xs [$gcells getGridX]
+    set ys [$gcells getGridY]
+    set grid [list [lindex $xs 0] [lindex $ys 0] \
+        [expr {[lindex $xs 1] - [lindex $xs 0]}] [expr {[lindex $ys 1] - [lindex $ys 0]}]]
+    set d [$block getDieArea]
+    set die [list [$d xMin] [$d yMin] [$d xMax] [$d yMax]]
+    set tech [[ord::get_db] getTech]
+    set seen {}
+    set guides 0
+    eco_foreach_shape [$net getWire] name box {
+        set layer [$tech findLayer $name]
+        if {$layer ne "NULL"} {
+            set pieces [list [list $layer $layer]]
+        } else {
+            set via [$tech findVia $name]
+            if {$via eq "NULL"} {
+                set via [$block findVia $name]
+            }
+            set top [$via getTopLayer]
+            set pieces [list [list [$via getBottomLayer] $top] [list $top $top]]
+        }
+        foreach piece $pieces {
+            lassign $piece layer via_layer
+            set key [list [$layer getName] [$via_layer getName] $box]
+            if {[dict exists $seen $key]} {
+                continue
+            }
+            dict set seen $key 1
+            odb::dbGuide_create $net $layer $via_layer [eco_guide_box $box $grid $die] 0
+            incr guides
+        }
+    }
+    return $guides
+}
+
+# ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
 # The CTS trunks carry a non-default rule, and the router reroutes such nets
@@ -339,6 +418,13 @@ proc eco_finish {snapshot drc_report before_route args} {
     lappend changed {*}$covered
     set freed [eco_pin_nets $changed]
     lappend changed {*}$freed
+    set guided 0
+    foreach net $changed {
+        if {[$net getWire] ne "NULL" && ![llength [$net getGuides]]} {
+            eco_guides_from_wire $net
+            incr guided
+        }
+    }
     foreach net $changed {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -358,20 +444,13 @@ proc eco_finish {snapshot drc_report before_route args} {
             $net setNonDefaultRule NULL
         }
     }
-    puts "ECO: [llength $changed] nets to route ([llength $covered] under new cells),\
-          [expr {[llength $trunks] / 3}] trunk rules detached, [eco_seconds $start] s"
+    puts "ECO: [llength $changed] nets to route ([llength $covered] under new cells,\
+          $guided given guides from their wires), [expr {[llength $trunks] / 3}] trunk rules\
+          detached, [eco_seconds $start] s"
 
     uplevel #0 $before_route
     set start [clock milliseconds]
-    if {[catch {detailed_route -output_drc $drc_report -verbose 1 {*}$args} message]} {
-        if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
-            set channel [open $::eco_pin_file a]
-            puts $channel $pin
-            close $channel
-            puts "ECO: $pin has no access point, written to $::eco_pin_file for the next try"
-        }
-        error $message
-    }
+    eco_detailed_route ECO -output_drc $drc_report -verbose 1 {*}$args
     puts "ECO: detailed route in [eco_seconds $start] s"
 
     set moved {}
@@ -414,8 +493,13 @@ proc eco_wire_check {snapshot changed} {
     }
     puts "ECO: [llength $changed] nets routed, $open left open, $equal other wires\
           equal, [llength $differ] differ"
-    foreach name [lrange $differ 0 19] {
-        puts "ECO: wire changed on $name"
+    foreach name $differ {
+        set net [$block findNet $name]
+        if {[$net getITermCount] + [$net getBTermCount] > 1 && ![llength [eco_wire_shapes $net]]} {
+            puts "ECO: wire changed on $name, now without shapes"
+        } else {
+            puts "ECO: wire changed on $name"
+        }
     }
     return [dict create changed $changed_names open $open equal $equal differ $differ]
 }

@@ -92,67 +92,14 @@ use_routing_view
 # later round gives every routed net without guides the guides of its own
 # wire, one global-routing cell wider on each side for the detour round a
 # new cell, as the first round had them from the global route.
-proc guide_box {box grid die} {
-    lassign $box x1 y1 x2 y2
-    lassign $grid x0 y0 pitch_x pitch_y
-    lassign $die dx1 dy1 dx2 dy2
-    set gx1 [expr {$x0 + (($x1 - $x0) / $pitch_x - 1) * $pitch_x}]
-    set gy1 [expr {$y0 + (($y1 - $y0) / $pitch_y - 1) * $pitch_y}]
-    set gx2 [expr {$x0 + (($x2 - $x0) / $pitch_x + 2) * $pitch_x}]
-    set gy2 [expr {$y0 + (($y2 - $y0) / $pitch_y + 2) * $pitch_y}]
-    return [odb::new_Rect [expr {max($gx1, $dx1)}] [expr {max($gy1, $dy1)}] \
-                        [expr {min($gx2, $dx2)}] [expr {min($gy2, $dy2)}]]
-}
-
 proc guides_from_wires {} {
-    set block [ord::get_db_block]
-    set gcells [$block getGCellGrid]
-    set xs [$gcells getGridX]
-    set ys [$gcells getGridY]
-    set grid [list [lindex $xs 0] [lindex $ys 0] \
-        [expr {[lindex $xs 1] - [lindex $xs 0]}] [expr {[lindex $ys 1] - [lindex $ys 0]}]]
-    set d [$block getDieArea]
-    set die [list [$d xMin] [$d yMin] [$d xMax] [$d yMax]]
     set nets 0
     set guides 0
-    set paths [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach net [$block getNets] {
+    foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getGuides]]} {
             continue
         }
-        set seen {}
-        $paths begin [$net getWire]
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                set b [$shape getBox]
-                set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    set bottom [$via getBottomLayer]
-                    set top    [$via getTopLayer]
-                    set pieces [list [list $bottom $top] [list $top $top]]
-                } else {
-                    set layer [$shape getTechLayer]
-                    set pieces [list [list $layer $layer]]
-                }
-                foreach piece $pieces {
-                    lassign $piece layer via_layer
-                    set key [list [$layer getName] [$via_layer getName] $box]
-                    if {[dict exists $seen $key]} {
-                        continue
-                    }
-                    dict set seen $key 1
-                    odb::dbGuide_create $net $layer $via_layer [guide_box $box $grid $die] 0
-                    incr guides
-                }
-            }
-        }
+        incr guides [eco_guides_from_wire $net]
         incr nets
     }
     puts "ECO: $guides guides from their own wires on $nets routed nets without guides"

@@ -100,15 +100,7 @@ puts "metal route: $touched nets touched, [llength $freed] freed for pins,\
       [expr {[llength $trunks] / 3}] trunk rules detached"
 
 set start [clock milliseconds]
-if {[catch {detailed_route -output_drc $reports/metal_2_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
-        set channel [open $::eco_pin_file a]
-        puts $channel $pin
-        close $channel
-        puts "metal route: $pin has no access point, written to $::eco_pin_file for the next try"
-    }
-    error $message
-}
+eco_detailed_route "metal route" -output_drc $reports/metal_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "metal route: detailed route in [eco_seconds $start] s"
 
 set moved {}
