@@ -349,6 +349,9 @@ include flow/test.mk
 include flow/checks.mk
 
 SIGNOFF_LOGS = build/signoff/logs
+# SIGNOFF_FLAGS=--release runs each sign-off with the release bars, where
+# nothing may be open.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
@@ -365,7 +368,7 @@ signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) metal-synth || status=1; \
 	$(MAKE) --no-print-directory LEVEL=galeras THREADS=$(THREADS) metal-eco || status=1; \
 	for level in galeras_part galeras galeras_part_eco galeras_eco galeras_metal; do \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
 	    echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log)"; \
 	done; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) checks || status=1; \

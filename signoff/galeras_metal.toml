@@ -108,6 +108,13 @@ scheme = "qualified"
 from   = ["u_config_cdc.shadow", "u_config_cdc.shadow_start"]
 reason = "configuration word held in the hclk domain between handshakes and copied by the core only after the synchronized request"
 
+# The RELU bit of the shadow is a spare flop of the base (the metal-only ECO
+# cannot add or rename a cell), so it keeps its spare name here.
+[[crossing]]
+scheme = "qualified"
+from   = ["spare_g04_flop"]
+reason = "RELU bit of the configuration shadow (u_config_cdc.metal_shadow_relu_n on spare flop spare_g04_flop, hclk), held between handshakes like the rest of u_config_cdc.shadow and copied by the core only under the load that follows the synchronized request"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_cdc.taken"]

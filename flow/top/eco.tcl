@@ -112,8 +112,12 @@ set ::eco_fill_prefix ECO${round}_FILL
 set snapshot [eco_begin]
 
 set cells_before [llength [$block getInsts]]
+# The setup margin covers the difference between the repair's estimate of a
+# new buffer's wire and its routed wire. With 2 ps, a buffer on the ld_sel[1]
+# input net took the path to ld_ready from +53.9 to -2.8 ps once routed (run
+# 025), so the partition's 10 ps is used here too.
 unset_case_analysis $test_controls
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 2 \
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 10 \
     -max_buffer_percent 2 -verbose
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 set added [expr {[llength [$block getInsts]] - $cells_before}]
