@@ -310,6 +310,9 @@ ci: $(P)/3_place.odb
 	@python3 tests/flow_checks_test.py --database $(P)/3_place.odb
 	@python3 tests/spares_check_test.py --database $(P)/3_place.odb --manifest $(P)/reports/spares.json \
 	    --places $(P)/reports/spare_places.json
+	@openroad -no_init -no_splash -exit tests/eco_pin_retry_test.tcl > $(P)/logs/eco_pin_retry_test.log 2>&1 || \
+	    { cat $(P)/logs/eco_pin_retry_test.log; exit 1; }
+	@tail -n 1 $(P)/logs/eco_pin_retry_test.log
 
 endif
 

@@ -123,6 +123,63 @@ set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "ECO: round $round, $added hold buffers"
 
+# The repair times a new buffer on the extracted wires of the nets around it
+# and on no wire for the net that it drives, since that net has no extracted
+# wire yet, and it places the buffer halfway between the driver and the
+# loads. On a long net the routed buffer then drives half of the old wire,
+# which the repair never saw: in run 025 one placed 51 um from the ld_sel[1]
+# port and 53 um from input175 took the path to u_load_port.ld_ready from
+# +53.9 to -2.8 ps once routed, at a setup margin of 2 ps and of 10 ps
+# alike. Each new buffer is put at the centre of its loads instead, so that
+# it drives the short wire that it was timed with, and the wire before it
+# stays with the driver that had it before the repair.
+set moved 0
+set farthest 0.0
+foreach inst [eco_new_cells $snapshot] {
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    set cx [expr {int([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {int([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $cx) \
+                         + abs(([$box yMin] + [$box yMax]) / 2 - $cy)) / 1000.0}]
+    $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    set farthest [expr {max($farthest, $distance)}]
+    incr moved
+}
+puts [format "ECO: %d new cells put at the centre of their loads, the farthest %.1f um away" \
+    $moved $farthest]
+
 set result [eco_finish $snapshot $reports/5_3_eco_drc.rpt use_partition_view \
     -droute_end_iter 64]
 if {[dict get $result open]} {
