@@ -21,7 +21,12 @@ The macro is delivered in two revisions. The base revision clears the
 accumulator banks at the start of every tile. The ECO revision changes only
 the partition, by a script on its routed database, with the floorplan, pins,
 power grid and clock tree frozen, so the outline, pins and supply of both
-levels are the same in both revisions.
+levels are the same in both revisions. Release 1.3 adds a third, the
+metal-only revision, which changes only the top's metal and via layers on
+spare cells placed in the base (output ReLU, CTRL bit 3; specification,
+sections 4.6 and 5.4). Its sign-off and hand-off are those of release 1.3,
+which is not yet signed off; the rest of this document describes release
+1.2 unless a section says otherwise.
 
 Both revisions are signed off at both levels (``SIGNOFF PASS`` on
 ``galeras_part``, ``galeras``, ``galeras_part_eco`` and ``galeras_eco``,
@@ -387,6 +392,20 @@ eco-part`` (every special wire and via of the supply nets and the four bank
 placements against the base, shape by shape, ``tools/grid_compare.py``).
 The script stops the hand-off when the report, one of its entries or the
 grid comparison's verdict is missing.
+
+``make handoff REVISION=metal`` (after ``make signoff``) hands off the
+metal-only revision of release 1.3: the top from ``build/metal/galeras``,
+made from the base top's routed database on its spare cells with every cell
+in place, and the base partition, which the revision leaves untouched (a
+link to the base's folder). Its Liberty and resolved SDC are timed on the
+metal top's layout with the base partition's views. Beside the two level
+folders it hands off the revision's RTL patch (``eco/metal/galeras.patch``),
+the stage's scripts (``metal_eco.py``, ``metal_route.tcl``,
+``metal_timing.tcl``, ``metal_report.py`` and the common
+``eco_route.tcl``, in their folders), the logic stage's report (each spare
+used, its clock and its new connections) and ``metal_eco.txt`` (spares used
+by type and clock, the nets rerouted, the metal and via layers that differ
+from the base, and setup and hold at each corner before and after).
 
 The collection stops when a view is missing or older than its level's
 database. The collected views are then checked against each other, and

@@ -48,6 +48,10 @@ export SCAN_GROUPS             = clk:48-56 hclk:57
 export HOLD_MARGIN_PS          = 15
 export PORT_HOLD_MARGIN_PS     = 10
 export ECO_HOLD_MARGIN_PS      = 10
+# A round of the hold ECO repairs unless the worst hold slack is at least
+# this guard: run 025's second round left +0.1 ps, where sign-off's timing
+# has read up to 0.2 ps below the flow's (run 023).
+export ECO_HOLD_GUARD_PS       = 2
 
 # GDS: the kit's SRAMs have no layout and stay black boxes
 export PART_GDS                = build/galeras_part/final.gds
@@ -189,12 +193,12 @@ $(T)/5_route.odb: $(T)/5_route.digest
 # Hold ECO on the routed database
 $(T)/5_3_eco.digest: $(T)/5_route.odb flow/top/extract.tcl flow/top/eco.tcl flow/top/routing_view.tcl \
                      flow/common/eco_route.tcl $(TOP_TIMING_INPUTS) FORCE
-	$(call digest,$(SIGNOFF_MODE) $(ECO_HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call digest,$(SIGNOFF_MODE) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_GUARD_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(T)/5_3_eco.odb: $(T)/5_3_eco.digest
 	$(call run,$(T)/logs/5_3_extract.log,$(OPENROAD) flow/top/extract.tcl)
 	@rm -f $(T)/5_3_eco_pins.txt $(T)/5_3_eco.done
 	$(call eco_tries,$(T)/logs/5_3_eco_1.log,env ECO_ROUND=1 $(OPENROAD) flow/top/eco.tcl)
-	@for round in 2 3; do \
+	@for round in 2 3 4; do \
 	    [ -f $(T)/5_3_eco.done ] && break; \
 	    rm -f $(T)/5_3_eco_pins.txt; \
 	    echo "galeras: 5_3_eco.odb, round $$round"; \

@@ -56,11 +56,12 @@ proc slack_report {file title} {
 read_parasitics $start_spef
 slack_report $reports/5_3_eco_before_$round.txt "Before ECO round $round"
 
-# A routed database that already holds goes on unchanged.
+# A routed database that holds by the guard (ECO_HOLD_GUARD_PS) goes on
+# unchanged.
 unset_case_analysis $test_controls
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
-if {$worst_hold >= 0} {
+if {$worst_hold >= $::env(ECO_HOLD_GUARD_PS)} {
     puts [format "ECO: round %d, worst hold slack %.1f ps with the test controls free, no repair" \
         $round $worst_hold]
     if {$round == 1} {
