@@ -1,33 +1,33 @@
 name,figure,value
 galeras,bench_tile31_cycles,34076
-galeras,cell_area_um2,4315.93
+galeras,cell_area_um2,4379.79
 galeras,core_area_um2,94711.7
 galeras,die_area_um2,95914.5
 galeras,excepted_endpoints,2384
 galeras,exceptions,8
-galeras,hold_slack_ns,0.001836
+galeras,hold_slack_ns,0.002258
 galeras,max_delays_ns,10.943
 galeras,period_ns,0.943
-galeras,power_mw,220.177
-galeras,setup_slack_ns,0.043541
+galeras,power_mw,220.297
+galeras,setup_slack_ns,0.054122
 galeras,synth_cells,26234
-galeras,timed_endpoints,22594
-galeras,wire_length_um,343468
+galeras,timed_endpoints,22612
+galeras,wire_length_um,344186
 galeras_eco,bench_tile31_clear_cycles,34076
 galeras_eco,bench_tile31_cycles,33957
-galeras_eco,cell_area_um2,4315.93
+galeras_eco,cell_area_um2,4379.79
 galeras_eco,core_area_um2,94711.7
 galeras_eco,die_area_um2,95914.5
 galeras_eco,excepted_endpoints,2384
 galeras_eco,exceptions,8
-galeras_eco,hold_slack_ns,0.001951
+galeras_eco,hold_slack_ns,0.002377
 galeras_eco,max_delays_ns,10.943
 galeras_eco,period_ns,0.943
-galeras_eco,power_mw,223.32
-galeras_eco,setup_slack_ns,0.043541
+galeras_eco,power_mw,223.437
+galeras_eco,setup_slack_ns,0.054122
 galeras_eco,synth_cells,26234
-galeras_eco,timed_endpoints,22634
-galeras_eco,wire_length_um,343468
+galeras_eco,timed_endpoints,22652
+galeras_eco,wire_length_um,344186
 galeras_part,bench_tile31_cycles,34076
 galeras_part,cell_area_um2,4668.46
 galeras_part,core_area_um2,14808.6

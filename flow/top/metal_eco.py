@@ -334,8 +334,21 @@ def connect(iterm, net):
     new_pins.append((net, iterm))
 
 
+# Gates taken from one group, at most. The cells of a group sit within about
+# 2 x 1 um, and with 10 of its gates wired (group g00 of run 025) the router
+# left 9 spacing violations among their pins after 64 iterations. Flops do
+# not count, as each group holds one.
+MAX_GATES_PER_GROUP = 6
+
+
+def group_full(spare):
+    return spare["kind"] != "flop" and MAX_GATES_PER_GROUP <= sum(
+        1 for s in used if s["group"] == spare["group"] and s["kind"] != "flop")
+
+
 def take(kind, near, clock=None):
-    free = [s for s in spares if s["kind"] == kind and s["clock"] == clock and s not in used]
+    free = [s for s in spares if s["kind"] == kind and s["clock"] == clock and s not in used
+            and not group_full(s)]
     if not free:
         return None
     return min(free, key=lambda s: distance(s["point"], near))

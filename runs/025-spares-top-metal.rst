@@ -1,0 +1,187 @@
+.. ----------------------------------------------------------------------------
+.. 025-spares-top-metal.rst  Top with spares, hold ECO fixes, metal-only ECO
+.. ----------------------------------------------------------------------------
+
+===========================================================
+Run 025: top with spares, hold ECO fixes, metal-only ECO
+===========================================================
+
+Development builds at ``THREADS=8`` in one build folder, of the working
+tree that became commits 5150b50 to 0efa5b3: the partition of run 024 (the
+spare flops on the banks' gated clock), the ECO partition on it
+(``THREADS=6``), the top on the partition's views, the metal-only revision
+on that top, and sign-off runs of all five configurations. It is not a
+release run: the stages ran in several sessions of ``make``, the top's hold
+ECO was stopped and started again three times while it was being fixed
+(section 3), and its last two rounds were started by hand with the stage's
+own command and then taken up by ``make``. Every figure below comes from the
+final databases and sign-off runs of this folder.
+
+1. Partition and ECO partition
+==============================
+
+The partition's hold stage ran again for the new ECO route code and gave
+the same database as run 024 (every later stage was taken as up to date).
+``signoff run signoff/galeras_part.toml``: SIGNOFF PASS, 29 checks, with
+setup +46.3 ps, hold +5.1 ps and tile power 41.272 mW (goal 41.3 mW).
+
+The ECO partition was made again by ``make eco-part`` at ``THREADS=6`` on
+this base. Its hold stage freed 13 nets, 9 of them kept nets under its two
+new hold buffers, and gave 6 of them the guides of their own wires (the fix
+of section 4): all 13 were routed in the first route, with none left open
+(``5_3_hold.log``), where runs 021 to 023 left ``_0691_`` open there.
+``signoff run signoff/galeras_part_eco.toml``: SIGNOFF PASS, 30 checks,
+0 cells moved (at most 648, 2% of the 32,401 placed cells of the base),
+80 added, 0 removed or resized, setup +42.3 ps, hold +5.4 ps, power
+42.065 mW. The release run builds it at ``THREADS=8``.
+
+2. Top with spares
+==================
+
+The spare stage placed 24 groups, 369 cells (1.42% of the 25,940 cells
+before them), 6 spare flops on ``clk`` and 3 on ``hclk``, with no row point
+farther than 25.1 um from a group. The spare check passed on every database
+from placement to the final one (``reports/spares_*.txt``).
+
+=============================  ==============  ==============
+Figure                         Run 023         Run 025
+=============================  ==============  ==============
+Setup / hold, flow final, ps   +42.8 / +1.8    +54.1 / +2.3
+Hold buffers at the tree       1,769           1,887
+Hold buffers, hold ECO         873             1,110 (1,024, 82, 4)
+Hold buffers, final            2,642           2,997
+``clk`` skew / insertion, ps   80.7 / 494.6    76.3 / 496.5
+``hclk`` skew / insertion, ps  9.2 / 267.7     11.5 / 268.9
+=============================  ==============  ==============
+
+The clock figures are the flow's routed clock report
+(``reports/clock_tree.txt``). The top's hold buffers miss the release 1.2
+goal of 2,825 by 172. ``tools/hold_trace.py`` on both final databases puts
+the rise on the SRAM inputs:
+
+=====================  ========  ========
+Class                  Run 023   Run 025
+=====================  ========  ========
+scan input only        263       239
+port input register    243       190
+register data          1,215     1,206
+SRAM input             624       905
+scan input and logic   20        4
+mixed or logic         277       453
+total                  2,642     2,997
+=====================  ========  ========
+
+The worst hold path of the routed top runs from ``u_load_port`` registers
+through a chain of hold buffers to the write data of
+``g_kernel[3].u_kernel_ram``, whose clock pin the tree reaches about 112 ps
+after the launching register at FF (``5_3_eco_after.txt``). Whether the
+SRAM leaves of commit cad06dd, the spare cells' places or both made the SRAM
+clocks later than in run 023 was not measured; no attempt to win the
+buffers back was made.
+
+3. Top hold ECO
+===============
+
+The first top build stopped in no DRT-1231 this time (the retry of
+section 4 was therefore not exercised on the design; see the test there),
+but ended with setup -2.9 ps in the flow's final report: a hold buffer
+(``hold6648``, BUFx2) on the ``ld_sel[1]`` input net sat 51 um from the
+port and 53 um from the input buffer ``input175`` and took the path from
+``ld_sel[1]`` to ``u_load_port.ld_ready`` from +53.9 ps before the first
+round to -2.8 ps after it. Attempts, each from the routed database:
+
+1. Setup margin of the repair 10 ps instead of 2 ps (commit e56b026): the
+   first round made the same 1,024 buffers and the same -2.8 ps.
+2. Input port nets kept out of the repair (dont_touch during
+   ``repair_timing -hold``): the repair stopped on its buffer limit
+   (RSZ-0060, ``-max_buffer_percent 2``) with hold still failing. Not kept.
+3. Placement estimates made before reading the extracted parasitics, so that
+   the nets the repair makes are timed on estimates: ``repair_timing``
+   stopped with EST-0104 (inconsistent parasitics state). Not kept.
+4. Each new buffer put at the centre of its loads before legalization
+   (commit 6a44ded): the repair times a new buffer with no wire on the net
+   that it drives, so at its loads it drives the short wire that it was
+   timed with, and the wire before it stays with its old driver. After the
+   first round setup read +54.7 ps and hold -36.0 ps (-35.1 ps before), and
+   after the second +54.2 / +0.1 ps.
+
+The second round's +0.1 ps was taken as holding by the third, where
+sign-off's timing has read up to 0.2 ps below the flow's. A round now
+repairs below a 2 ps guard, up to four rounds (commit 0efa5b3): the third
+round added 4 buffers and the fourth read +2.3 ps and stopped. Per round:
+
+=====  ============  ==============  ================  ===============
+Round  Hold buffers  Nets routed     Setup before, ps  Hold before, ps
+=====  ============  ==============  ================  ===============
+1      1,024         3,345           +53.9             -27.9
+2      82            402             +54.7             -36.0
+3      4             29              +54.2             +0.1
+4      0             0               +54.1             +2.3
+=====  ============  ==============  ================  ===============
+
+4. Review findings of release 1.2
+=================================
+
+Nets left without wires (finding 3.2). The ECO partition's case is fixed at
+its cause: a kept net freed for an ECO route (under a new cell, or named by
+a pin file) that carries no global-route guides, because the database comes
+from an earlier ECO route that cleared them, now gets the guides of its own
+wire before the wire is destroyed (``eco_finish`` in
+``flow/common/eco_route.tcl``). Section 1 shows it working. The top's case
+is inside the detailed router: in the first round it rewrote two kept nets
+that it was not asked to route (``net4029`` and ``scan_in[53]``) and left
+them without shapes; the round names them, and ``5_4_opens`` routed
+``net4029`` again (``scan_in[53]`` kept its port pin shape and was not
+counted as open). Giving every kept net guides would make each round a full
+route, so ``5_4_opens`` stays.
+
+The retry of an ECO route that stops on DRT-1231 never took place in run
+024, because the router's error carries only its code and the flow read the
+pin from it. ``eco_detailed_route`` now copies the router's messages to a
+file and reads the pin from there. ``tests/eco_pin_retry_test.tcl`` (in
+``make ci``) drives it with a stand-in router: DRT-1231 must leave the pin
+in the pin file, another error none, and a clean route nothing. With the
+former code the test fails on the pin.
+
+Clock slew (finding 3.1): see the top's sign-off run in section 6.
+
+5. Metal-only ECO on the base with spares
+=========================================
+
+``make LEVEL=galeras metal-eco`` on this top's final database (the result
+on the first build, before section 3's fix, was the same in spares, nets
+and layers). Spares used, by type and clock
+(``build/metal/galeras/reports/metal_eco.txt``):
+
+=============  =====  =====
+Cell           Clock  Count
+=============  =====  =====
+AO21x1         -      11
+AOI21x1        -      6
+INVx2          -      7
+NAND2x1        -      10
+NOR2x1         -      10
+OA21x2         -      11
+OAI21x1        -      7
+XOR2x1         -      5
+SDFHx1         clk    1
+SDFHx1         hclk   2
+total                 70
+=============  =====  =====
+
+The flops: ``spare_g05_flop`` (hclk) holds CTRL.RELU in the AHB-Lite slave,
+``spare_g04_flop`` (hclk) the RELU bit of the configuration shadow, and
+``spare_g03_flop`` (clk) the core copy; 203 spares stay free. The longest
+new connection is 77.9 um (``g_requant[3].u_requant.metal_keep`` to
+``spare_g23_ao/A2``). 129 nets were touched and routed, 133 nets differ
+from the base (four kept nets moved by the router), with 0 violations and
+0 nets without wires; 0 cells were placed otherwise. The layers that differ
+from the base, the masks that a respin needs, are M1 to M5 and V1 to V4;
+M6, M7, V5 and V6 are unchanged.
+
+SETUP_HOLD_TABLE
+
+6. Sign-off
+===========
+
+SIGNOFF_TABLE

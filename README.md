@@ -41,29 +41,34 @@ leaves of their own, a faster branch to the partitions) were measured and not
 adopted (run 021, sections 4 and 5).
 
 Release 1.3 (spare cells and a metal-only ECO) is in progress and not signed
-off. Release 1.2 above is the signed-off release and is rebuilt from commit
-3c338fc; the flow on main now differs from it, and `make signoff` on main
-has not yet run through. Since release 1.2, main adds:
+off: its release run (one uninterrupted `make signoff` from a clean clone)
+has not yet run. Release 1.2 above is the signed-off release and is rebuilt
+from commit 3c338fc; the flow on main differs from it. Since release 1.2,
+main adds (figures from the development builds of runs 024 and 025, whose
+sign-off runs are given in run 025, section 6):
 
 - spare cell groups at both levels, created after global placement beside
   the logic and fixed once legalized (specification, section 5.4), with
   `tools/check_spares.py` at every stage from placement on and in
-  `make checks`. Run 024's partition build: 21 groups, 323 cells (about 1%),
-  8 spare flops on the banks' gated clock, +46.3 / +5.1 ps in the flow's
-  final report, 1,058 hold buffers, tile power 41.272 mW
-  (`signoff ... --only power`). Run 024's top: 24 groups, 369 cells, 6
-  spare flops on `clk` and 3 on `hclk`; its build stopped in the hold ECO
-  (DRT-1231, run 024, section 3);
-- the metal-only revision's function, output ReLU on CTRL bit 3, as RTL and
-  bench patches in `eco/metal/` with the model's `metal` revision and cases
-  in `tests/cases/relu/`; its function checks run in CI
-  (`signoff/galeras_metal.toml`: bench 12 of 12, mutants 30 of 30);
-- the metal-only ECO stage of the top (`make LEVEL=galeras metal-eco`),
-  which has run only on a harness made from run 023's top, where equivalence
-  and the frozen layout (`base_layers`) passed;
-- a leaf buffer of its own for each SRAM clock pin at the top, against the
-  56.9 ps clock slew of run 023 (30.0 ps at the tree stage on run 023's
-  placement; not yet measured after routing).
+  `make checks`: 21 groups and 323 cells (8 flops on the banks' gated
+  clock) in the partition, 24 groups and 369 cells (6 flops on `clk`, 3 on
+  `hclk`) in the top;
+- the metal-only revision, output ReLU on CTRL bit 3, as RTL and bench
+  patches in `eco/metal/` with the model's `metal` revision and cases in
+  `tests/cases/relu/`, and its stage `make LEVEL=galeras metal-eco`, which
+  rewires 70 spare cells of the routed base top and routes only the nets it
+  touches (layers M1 to M5 and V1 to V4 differ from the base); `make
+  signoff` builds it and signs off `galeras_metal`, and `make handoff
+  REVISION=metal` hands it off;
+- in the top's hold ECO: each new hold buffer at the centre of its loads
+  (a buffer halfway along the `ld_sel[1]` input net had left setup at
+  -2.9 ps), a 2 ps hold guard with up to four rounds, and the pin of a
+  DRT-1231 stop read from the router's messages, so that the retry works;
+- in every ECO route: a kept net freed without guides gets the guides of its
+  own wire, which removes the ECO partition's unwired net of runs 021 to 023;
+- a leaf buffer of its own for each SRAM clock pin at the top;
+- the ECO partition's `cells_moved` bound at 648, 2% of the 32,401 cells
+  placed in the base partition with spares.
 
 ## Targets and results
 
@@ -124,26 +129,28 @@ Open:
   47.2 ps for a gain of 79 to 190 buffers (run 021, section 4). The top's
   largest share is register data (1,215: partition outputs into
   `g_drain[].captured` and the store port's shifting assembly registers).
-- Release 1.3 is open: the top with spares has not reached its final
-  database (the hold ECO's first round stopped on DRT-1231 at
-  `g_drain[2].captured[27]$_DFF_P_/SI`, and the retry did not take it); no
-  sign-off of any level with spares, no scan shift simulation with spares,
-  no metal-only ECO on a base with spares, no `galeras_metal` sign-off and
-  no hand-off of the metal revision have run. `make signoff` does not yet
-  build or sign off the metal revision, and `make handoff` has no
-  `REVISION=metal`. The first-update ECO revision's top would take the same
-  ReLU change; building that combination is not part of release 1.3.
+- Release 1.3 is open: its release run (one uninterrupted `make signoff
+  THREADS=8 SIGNOFF_FLAGS=--release` from a clean clone, then `make handoff`
+  of all three revisions, with the peak memory measured) has not run. The
+  sign-off runs of run 025 are development runs of one build folder. The
+  first-update ECO revision's top would take the same ReLU change; building
+  that combination is not part of release 1.3.
+- The top's hold buffers miss the release 1.2 goal: 2,997 against 2,825 in
+  run 025 (run 023: 2,642). The rise is on SRAM data inputs (905 against
+  624, `tools/hold_trace.py`); its cause (the SRAM leaves of the tree stage,
+  the spares' places, or both) is not measured, and no attempt to win the
+  buffers back has been made. `make checks` fails this target as well.
 - The metal-only stage's global route is a full one over the nets whose
   wires it destroys, not an incremental one, and it times func mode only.
   The mutant draw of `galeras_metal` covers the whole design and drew none
   of the changed lines; faults planted by hand in those lines were caught by
   the patched bench, but that run is not kept as a check.
-- The partition's unwired net in run 021's ECO hold stage has a found cause:
-  a kept net under a new cell, freed for the ECO, carries no guides after
-  the functional ECO's route, and the router drops such a net. A fix that
-  gives such nets the guides of their own wire is written but not applied or
-  run. The top's case is inside the detailed router (a kept net rewritten
-  with an empty wire) and stays with stage `5_4_opens`.
+- The top's unwired nets come from inside the detailed router, which
+  rewrites kept nets beside an ECO's nets and can leave one without shapes
+  (`net4029` in run 025); stage `5_4_opens` routes them again and stays. The
+  ECO partition's case (a freed kept net without guides) is fixed at its
+  cause (run 025, section 4). The retry on a DRT-1231 stop is tested with a
+  stand-in router only; no ECO route of run 025 stopped on it.
 - The flow's final report loads all three corners, so one port-budget
   reference register serves them all, where sign-off takes one a corner
   (0.7 ps apart at the top's worst setup path in run 021).
@@ -162,9 +169,10 @@ KLayout and Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 | `make views` | Partition abstract LEF, Liberty for SS, TT and FF, and resolved SDC of each mode (`LEVEL=galeras` for the top's) |
 | `make LEVEL=galeras place` | Top from RTL to detailed placement, reading the partition views |
 | `make LEVEL=galeras finish` | Top through clock tree, routing, the hold ECO on the routed database (`flow/top/eco.tcl`), the route of nets it left without wires (`flow/top/opens.tcl`) and extraction |
-| `make signoff` | Both levels of both revisions to GDS, their four sign-off runs, then the project's checks (`make checks`) |
+| `make signoff` | Both levels of the base and ECO revisions and the metal-only top to GDS, their five sign-off runs (`SIGNOFF_FLAGS=--release` for the release bars), then the project's checks (`make checks`) |
 | `make handoff` | GDS, netlist, abstract, Liberty (SS, TT, FF), SPEF and SDC (func, shift) of both levels in `build/handoff/base/` |
 | `make handoff REVISION=eco` | The same for the ECO revision in `build/handoff/eco/`, with the ECO script, its reports and `eco_result.txt` (equivalence, moved and added cells, from the ECO partition's sign-off run, and the power grid comparison; run after `make signoff`) |
+| `make handoff REVISION=metal` | The same for the metal-only revision in `build/handoff/metal/` (the metal top and the base partition), with its patch, the stage's scripts, its logic report and `metal_eco.txt` (spares used, nets rerouted, layers changed, timing before and after; run after `make signoff`) |
 | `signoff run signoff/galeras_part.toml` | Sign-off of the partition (then `signoff/galeras.toml` for the top) |
 | `make eco-rtl` | The ECO revision's RTL and testbench: the patches in `eco/` applied to a copy in `build/eco/` |
 | `make eco-synth` | Synthesis of the ECO revision's partition (`build/eco/galeras_part/synth.v`) |
@@ -173,6 +181,9 @@ KLayout and Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 | `make LEVEL=galeras_part port-leaves-trial`, `make LEVEL=galeras partition-branch-trial` | The two clock trials of run 021 on the built databases, in `build/trials/`; the flow does not use them |
 | `make LEVEL=galeras eco-top` | The ECO revision's top: the base top with the ECO partition streamed in (`build/eco/galeras/`) |
 | `signoff run signoff/galeras_part_eco.toml` | Sign-off of the ECO revision (then `signoff/galeras_eco.toml`) |
+| `make metal-rtl`, `make metal-synth` | The metal-only revision's RTL and testbench (patches in `eco/metal/` on a copy in `build/metal/`) and the synthesis of its top, the equivalence reference |
+| `make LEVEL=galeras metal-eco metal-eco-views` | The metal-only ECO on the routed base top's spare cells, its route of the touched nets, finish, timing before and after and `reports/metal_eco.txt`, and its views (`build/metal/galeras/`) |
+| `signoff run signoff/galeras_metal.toml` | Sign-off of the metal-only top over the base partitions |
 
 Every stage saves a database under `build/LEVEL/` and reruns only when the
 content of its inputs changes. `THREADS` (default 4) pins the thread count.
@@ -185,7 +196,7 @@ scan order of both levels.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | Patches of the partition RTL and the testbench for the ECO revision |
+| `eco/` | Patches of the partition RTL and the testbench for the ECO revision; `eco/metal/`, those of the top's RTL and the testbench for the metal-only revision |
 | `tb/`, `tests/` | Testbench, generated cases (`tests/cases/`), tests of the project's scripts |
 | `model/` | Reference model and the case generator |
 | `models/`, `views/`, `tools/memgen.py` | Memory models and the two-port bank's LEF and Liberty, all generated |
