@@ -217,9 +217,9 @@ below.
        and fixed once legalized. Gates carry dont_touch, flops do not. A
        project check on the spare name prefix holds their count, masters,
        ties, clocks and places after every later stage.
-     - The check at every stage of run 024's partition and top builds, and
-       ``tests/spares_check_test.py`` (a moved, a removed and an untied spare
-       fail).
+     - The check at every stage of run 024's partition and run 025's top
+       builds (all pass), and ``tests/spares_check_test.py`` (a moved, a
+       removed and an untied spare fail). Release run not yet made.
    * - M2
      - Serious
      - A spare flop with its clock tied, off the chains, or with an
@@ -231,8 +231,10 @@ below.
        chains with D tied. Resets are made with spare gates. The partition's
        flops sit on the banks' gated clock, and their number was set from the
        measured power.
-     - Tile power of run 024 (41.272 mW, goal 41.3). The scan shift
-       simulation and the structure checks with spares in have not run yet.
+     - Tile power of run 024 (41.272 mW, goal 41.3), and run 025's
+       development sign-off runs of both levels with spares (structure, gate
+       simulation and power pass; top 220.3 mW, goal 220.5). The project's
+       scan shift simulation with spares: run 025, section 6.
    * - M3
      - Serious
      - A fresh synthesis of the changed RTL diffed against the routed base
@@ -242,7 +244,8 @@ below.
        (``flow/top/metal_eco.py``). RELU is the top bit of the configuration
        word. The resynthesized netlist is only the equivalence reference.
      - Equivalence of the harness top of run 024 against the changed RTL
-       (pass). Not yet run on a base with spares.
+       (pass). On run 025's base with spares the stage's route has not yet
+       ended clean (run 025, section 5), so its equivalence has not run.
    * - M4
      - Serious
      - The nearest free spare gives the hclk register of RELU a clk spare.
@@ -252,8 +255,12 @@ below.
        registers become free-running spares with a spare mux (NOR2 and AO21)
        under the gate's enable. The spare shadow bit is listed as a
        qualified crossing under its own name.
-     - Equivalence and frozen clock tree on the harness (pass). Crossings and
-       the full sign-off of the metal-only top have not run yet.
+     - Equivalence and frozen clock tree on the harness (pass). On run 025's
+       base the stage puts the RELU bits on ``spare_g05_flop`` and
+       ``spare_g04_flop`` (hclk) and ``spare_g03_flop`` (clk), and
+       ``signoff/galeras_metal.toml`` lists ``spare_g04_flop`` as a
+       qualified crossing. Its crossings and full sign-off have not run,
+       as the route has not yet ended clean (run 025, section 5).
    * - M5
      - Serious
      - The locked bench writes FFFFFFFC to CTRL and expects 00000004 back,

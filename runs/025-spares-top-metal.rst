@@ -148,40 +148,85 @@ Clock slew (finding 3.1): see the top's sign-off run in section 6.
 5. Metal-only ECO on the base with spares
 =========================================
 
-``make LEVEL=galeras metal-eco`` on this top's final database (the result
-on the first build, before section 3's fix, was the same in spares, nets
-and layers). Spares used, by type and clock
-(``build/metal/galeras/reports/metal_eco.txt``):
+``make LEVEL=galeras metal-eco`` ran on the top's first build (before the
+fix of section 3) and three times on its final database:
 
-=============  =====  =====
-Cell           Clock  Count
-=============  =====  =====
-AO21x1         -      11
-AOI21x1        -      6
-INVx2          -      7
-NAND2x1        -      10
-NOR2x1         -      10
-OA21x2         -      11
-OAI21x1        -      7
-XOR2x1         -      5
-SDFHx1         clk    1
-SDFHx1         hclk   2
-total                 70
-=============  =====  =====
+=====================  ======  ======  =========  ==================================
+Base, gates a group    Spares  Groups  Longest    Route
+=====================  ======  ======  =========  ==================================
+first build, no cap    70      11      77.9 um    0 violations, 0 nets without wires
+final, no cap          70      11      77.9 um    9 violations left after 64 passes
+final, at most 6       67      13      75.2 um    24 violations left after 64 passes
+final, at most 4       62      n/a     192.7 um   see below
+=====================  ======  ======  =========  ==================================
 
-The flops: ``spare_g05_flop`` (hclk) holds CTRL.RELU in the AHB-Lite slave,
-``spare_g04_flop`` (hclk) the RELU bit of the configuration shadow, and
-``spare_g03_flop`` (clk) the core copy; 203 spares stay free. The longest
-new connection is 77.9 um (``g_requant[3].u_requant.metal_keep`` to
-``spare_g23_ao/A2``). 129 nets were touched and routed, 133 nets differ
-from the base (four kept nets moved by the router), with 0 violations and
-0 nets without wires; 0 cells were placed otherwise. The layers that differ
-from the base, the masks that a respin needs, are M1 to M5 and V1 to V4;
-M6, M7, V5 and V6 are unchanged.
+On the first build the stage wired 70 spares (11 AO21, 6 AOI21, 7 INVx2, 10
+NAND2, 10 NOR2, 11 OA21, 7 OAI21, 5 XOR2 and 3 SDFHx1 flops: 1 on ``clk``,
+2 on ``hclk``), touched and routed 129 nets with 0 violations and 0 nets
+without wires, changed 133 nets in all (four kept nets moved by the router),
+and placed no cell otherwise. The layers that differ from the base there,
+the masks that a respin needs, are M1 to M5 and V1 to V4; M6, M7, V5 and V6
+are unchanged. Setup and hold by corner, base and after, on that build:
 
-SETUP_HOLD_TABLE
+======  =====  ==========  ==========
+Corner  Check  Base, ps    After, ps
+======  =====  ==========  ==========
+SS      setup  -2.9        -3.3
+SS      hold   +13.2       +13.4
+TT      setup  +135.7      +135.4
+TT      hold   +10.7       +10.6
+FF      setup  +211.7      +211.5
+FF      hold   +2.0        +1.6
+======  =====  ==========  ==========
+
+The SS setup miss there is the base's own (section 3), on the same
+endpoint.
+
+On the final database the spares chosen are the same (the flops
+``spare_g05_flop`` and ``spare_g04_flop`` on ``hclk`` for CTRL.RELU and the
+RELU bit of the shadow, ``spare_g03_flop`` on ``clk`` for the core copy).
+With 10 to 12 gates wired in each of groups g00 to g03, the router left 9
+spacing and end-of-line violations around group g00 (x 155 to 160 um,
+y 147 to 153 um, beside the sequencer), after 64 passes. Capped at 6 gates
+a group, it reached 1 violation at pass 50 and ended at 24 in the same
+area, all between kept nets that it had moved (``_00265_``,
+``_03945_``, ``seq_pass[8]``, ``_09150_``, ``_21515_`` and others). The
+hold ECO of section 3 now puts its buffers at their loads, which packs the
+sequencer's area tighter than on the first build; this was not measured.
+The third attempt (at most 4 gates a group, 62 spares, longest new
+connection 192.7 um) was started at the end of this run's session; its
+result is given in section 6 if it finished.
 
 6. Sign-off
 ===========
 
-SIGNOFF_TABLE
+Development sign-off runs in this build folder, each with ``--record``
+except the first partition run:
+
+====================  =================================  ===========  =========  =========
+Level                 Verdict                            Setup, ps    Hold, ps   Power, mW
+====================  =================================  ===========  =========  =========
+``galeras_part``      SIGNOFF PASS, 28 checks            +46.3        +5.1       41.272
+``galeras``           SIGNOFF PASS, 29 checks            +54.1        +2.3       220.30
+``galeras_part_eco``  SIGNOFF PASS, 29 checks            +42.3        +5.4       42.065
+``galeras_eco``       SIGNOFF PASS, 29 checks            +54.1        +2.4       223.44
+``galeras_metal``     not run (no metal-only top)        n/a          n/a        n/a
+====================  =================================  ===========  =========  =========
+
+The record check is not applicable in a ``--record`` run, which writes the
+figures to ``runs/signoff.csv`` instead; the partition's first run, without
+it, passed all 29 checks including the record. Both power goals hold with
+the spares in: 41.272 mW against 41.3 mW and 220.30 mW against 220.5 mW.
+The top's clock slew at TT is 27.9 ps in sign-off (run 023: 56.9 ps; the
+limit is 60 ps), with the SRAM clock pins on leaves of their own
+(finding 3.1 of the release 1.2 review: ``u_pixel_feed.pix_data[143]/CLK``
+on ``clknet_leaf_93_clk_regs``, a BUFx8 leaf that also drove an SRAM clock
+pin of 25 fF 24.9 um away). The partition's is 40.6 ps.
+
+``make check-scan`` at both levels: the scan shift simulation passes with
+the spare flops in the chains (top: 58 chains, 24,649 flops, 804 shift
+cycles at 10 ns).
+
+Not run here: ``make checks`` in full (flat timing, four-state reset,
+targets), ``galeras_metal``'s sign-off, the hand-offs, and the release run
+with its peak memory.

@@ -29,29 +29,29 @@ galeras_eco,synth_cells,26234
 galeras_eco,timed_endpoints,22652
 galeras_eco,wire_length_um,344186
 galeras_part,bench_tile31_cycles,34076
-galeras_part,cell_area_um2,4668.46
+galeras_part,cell_area_um2,4697.47
 galeras_part,core_area_um2,14808.6
 galeras_part,die_area_um2,15349.8
 galeras_part,excepted_endpoints,0
 galeras_part,exceptions,2
-galeras_part,hold_slack_ns,0.005255
+galeras_part,hold_slack_ns,0.005089
 galeras_part,period_ns,0.943
-galeras_part,power_mw,41.2549
-galeras_part,setup_slack_ns,0.046272
+galeras_part,power_mw,41.2718
+galeras_part,setup_slack_ns,0.046329
 galeras_part,synth_cells,30518
-galeras_part,timed_endpoints,21344
-galeras_part,wire_length_um,187227
+galeras_part,timed_endpoints,21360
+galeras_part,wire_length_um,187114
 galeras_part_eco,bench_tile31_clear_cycles,34076
 galeras_part_eco,bench_tile31_cycles,33957
-galeras_part_eco,cell_area_um2,4680.5
+galeras_part_eco,cell_area_um2,4709.59
 galeras_part_eco,core_area_um2,14808.6
 galeras_part_eco,die_area_um2,15349.8
 galeras_part_eco,excepted_endpoints,0
 galeras_part_eco,exceptions,2
-galeras_part_eco,hold_slack_ns,0.005232
+galeras_part_eco,hold_slack_ns,0.005361
 galeras_part_eco,period_ns,0.943
-galeras_part_eco,power_mw,42.0487
-galeras_part_eco,setup_slack_ns,0.045809
+galeras_part_eco,power_mw,42.0652
+galeras_part_eco,setup_slack_ns,0.042333
 galeras_part_eco,synth_cells,30829
-galeras_part_eco,timed_endpoints,21428
-galeras_part_eco,wire_length_um,187788
+galeras_part_eco,timed_endpoints,21444
+galeras_part_eco,wire_length_um,187685

@@ -44,8 +44,9 @@ Release 1.3 (spare cells and a metal-only ECO) is in progress and not signed
 off: its release run (one uninterrupted `make signoff` from a clean clone)
 has not yet run. Release 1.2 above is the signed-off release and is rebuilt
 from commit 3c338fc; the flow on main differs from it. Since release 1.2,
-main adds (figures from the development builds of runs 024 and 025, whose
-sign-off runs are given in run 025, section 6):
+main adds (figures from the development builds of runs 024 and 025, made
+from commits 5150b50 to 0efa5b3 of this branch, whose sign-off runs are
+given in run 025, section 6):
 
 - spare cell groups at both levels, created after global placement beside
   the logic and fixed once legalized (specification, section 5.4), with
@@ -77,25 +78,25 @@ of commit 65edc5d), release 1.2 figures from the sign-off runs of run 023
 (the release run of commit 3c338fc), which equal those that run 021 recorded,
 unless the row says otherwise. "Base" and "ECO" are the two revisions.
 
-| Target | Specification | Release 1.1 (run 019) | Release 1.2 (run 023) |
-|---|---|---|---|
-| Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | base: partition +41.3 ps, top +30.1 ps; ECO: partition +39.2 ps, top +30.1 ps | base: partition +46.3 ps, top +43.5 ps; ECO: partition +45.8 ps, top +43.5 ps |
-| Hold, every corner | slack >= 0 | base: partition +5.4 ps, top +2.1 ps; ECO: partition +2.9 ps, top +2.3 ps | base: partition +5.3 ps, top +1.8 ps; ECO: partition +5.2 ps, top +2.0 ps |
-| Hold buffers | at most 1,450 a partition and 2,825 in the top (release 1.2 goal) | 2,899 a partition, 5,651 in the top, 17,247 in all | 1,073 a partition, 2,642 in the top, 6,934 in all (ECO partition 1,074) |
-| Power, tile workload | at most release 1.0's (41.3 mW, 220.5 mW) | base: partition 41.33 mW, top 220.46 mW; ECO: 42.13 mW, 223.62 mW | base: partition 41.25 mW, top 220.18 mW; ECO: 42.05 mW, 223.32 mW |
-| Partition clock insertion and register skew | 300 ps, 47.2 ps | 273.7 ps, 39.7 ps (flow's routed clock report) | 274.5 ps, 40.7 ps (the same report) |
-| Top clock insertion and register skew | 300 ps, 47.2 ps | 489.8 ps, 74.9 ps (miss, three attempts) | 494.6 ps, 80.7 ps (miss, four attempts) |
-| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 43.8 ps | partition 42.2 ps, top 56.9 ps |
-| 31x31 four-channel tile | at most 34,500 cycles | base 34,076; ECO 33,957 without the clear, 34,076 with it | the same |
-| Partition outline | 151.2 x 101.52 um, at most 15,350 um2 | 15,349.8 um2, 47.3% | the same |
-| ECO cells moved | at most 2% of the partition (660, then 641 for release 1.2's 32,099) | 0 moved, 78 added (21 flops, 57 gates) | 0 moved, 79 added (21 flops, 57 gates, 1 hold buffer) |
-| ECO power grid and banks | unchanged | 36,157 supply wires and vias and 4 bank placements equal to the base's | the same comparison passes |
-| Cells, all levels | about 120,000 | 137,777 logic cells (ECO 138,897); 167,386 placed | 137,777 logic cells (ECO 138,897); 157,934 placed |
-| Routing | no violations | partition 0, top 0 (both revisions) | the same |
-| Static IR drop | 1.5% a level, 3% added | base: partition 0.79%, top 1.31%; ECO: 0.80%, 1.34% | base: partition 0.79%, top 1.31%; ECO: 0.82%, 1.34% |
-| Mutants | 85%, 70% in control | partition 93.3% / 85.0% (ECO 80.0% in control), top 100% / 90.0% | the same |
-| Coverage | 90% lines and branches | partition 100% / 100%, top 99.2% / 98.2% | the same |
-| Sign-off | SIGNOFF PASS, `--release` | all four PASS, `--release` PASS (one run) | all four PASS in one run, `--release` PASS |
+| Target | Specification | Release 1.1 (run 019) | Release 1.2 (run 023) | Release 1.3 in progress (run 025, development builds, not a release) |
+|---|---|---|---|---|
+| Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | base: partition +41.3 ps, top +30.1 ps; ECO: partition +39.2 ps, top +30.1 ps | base: partition +46.3 ps, top +43.5 ps; ECO: partition +45.8 ps, top +43.5 ps | base: partition +46.3 ps, top +54.1 ps; ECO: partition +42.3 ps, top +54.1 ps; metal-only top: not routed clean (run 025, section 5) |
+| Hold, every corner | slack >= 0 | base: partition +5.4 ps, top +2.1 ps; ECO: partition +2.9 ps, top +2.3 ps | base: partition +5.3 ps, top +1.8 ps; ECO: partition +5.2 ps, top +2.0 ps | base: partition +5.1 ps, top +2.3 ps; ECO: partition +5.4 ps, top +2.4 ps |
+| Hold buffers | at most 1,450 a partition and 2,825 in the top (release 1.2 goal) | 2,899 a partition, 5,651 in the top, 17,247 in all | 1,073 a partition, 2,642 in the top, 6,934 in all (ECO partition 1,074) | 1,058 a partition; 2,997 in the top (miss by 172: 905 on SRAM inputs against 624) |
+| Power, tile workload | at most release 1.0's (41.3 mW, 220.5 mW) | base: partition 41.33 mW, top 220.46 mW; ECO: 42.13 mW, 223.62 mW | base: partition 41.25 mW, top 220.18 mW; ECO: 42.05 mW, 223.32 mW | base: partition 41.27 mW, top 220.30 mW; ECO: 42.07 mW, 223.44 mW (spares included) |
+| Partition clock insertion and register skew | 300 ps, 47.2 ps | 273.7 ps, 39.7 ps (flow's routed clock report) | 274.5 ps, 40.7 ps (the same report) | not measured in run 025 |
+| Top clock insertion and register skew | 300 ps, 47.2 ps | 489.8 ps, 74.9 ps (miss, three attempts) | 494.6 ps, 80.7 ps (miss, four attempts) | 496.5 ps, 76.3 ps (flow's routed clock report; miss) |
+| Clock slew at TT | at most 60 ps | partition 42.4 ps, top 43.8 ps | partition 42.2 ps, top 56.9 ps | partition 40.6 ps, top 27.9 ps (SRAM clock pins on leaves of their own) |
+| 31x31 four-channel tile | at most 34,500 cycles | base 34,076; ECO 33,957 without the clear, 34,076 with it | the same | the same |
+| Partition outline | 151.2 x 101.52 um, at most 15,350 um2 | 15,349.8 um2, 47.3% | the same | the same, 46.7% |
+| ECO cells moved | at most 2% of the partition (660, then 641 for release 1.2's 32,099) | 0 moved, 78 added (21 flops, 57 gates) | 0 moved, 79 added (21 flops, 57 gates, 1 hold buffer) | 0 moved, 80 added, against 648 (2% of 32,401) |
+| ECO power grid and banks | unchanged | 36,157 supply wires and vias and 4 bank placements equal to the base's | the same comparison passes | the same comparison passes |
+| Cells, all levels | about 120,000 | 137,777 logic cells (ECO 138,897); 167,386 placed | 137,777 logic cells (ECO 138,897); 157,934 placed | 137,777 logic cells (ECO 138,897); 159,879 placed, with 1,661 spare cells |
+| Routing | no violations | partition 0, top 0 (both revisions) | the same | partition 0, top 0 (both revisions) |
+| Static IR drop | 1.5% a level, 3% added | base: partition 0.79%, top 1.31%; ECO: 0.80%, 1.34% | base: partition 0.79%, top 1.31%; ECO: 0.82%, 1.34% | base: partition 0.79%, top 1.31%; ECO: 0.82%, 1.34% |
+| Mutants | 85%, 70% in control | partition 93.3% / 85.0% (ECO 80.0% in control), top 100% / 90.0% | the same | partition 93.3% / 90.0% (ECO 93.3% / 80.0%), top 100% / 90.0% |
+| Coverage | 90% lines and branches | partition 100% / 100%, top 99.2% / 98.2% | the same | partition 100% / 100%, top 99.2% / 98.2% |
+| Sign-off | SIGNOFF PASS, `--release` | all four PASS, `--release` PASS (one run) | all four PASS in one run, `--release` PASS | four PASS in development runs; `galeras_metal` not run; no `--release` run |
 
 ## What is closed and what is open
 
