@@ -244,8 +244,8 @@ below.
        (``flow/top/metal_eco.py``). RELU is the top bit of the configuration
        word. The resynthesized netlist is only the equivalence reference.
      - Equivalence of the harness top of run 024 against the changed RTL
-       (pass). On run 025's base with spares the stage's route has not yet
-       ended clean (run 025, section 5), so its equivalence has not run.
+       (pass), and of the metal-only top on run 025's base with spares
+       (``equiv`` passes in its sign-off run, run 025, section 6).
    * - M4
      - Serious
      - The nearest free spare gives the hclk register of RELU a clk spare.
@@ -259,8 +259,9 @@ below.
        base the stage puts the RELU bits on ``spare_g05_flop`` and
        ``spare_g04_flop`` (hclk) and ``spare_g03_flop`` (clk), and
        ``signoff/galeras_metal.toml`` lists ``spare_g04_flop`` as a
-       qualified crossing. Its crossings and full sign-off have not run,
-       as the route has not yet ended clean (run 025, section 5).
+       qualified crossing: ``crossings`` passes (9 of 9) and the frozen
+       clock tree holds in run 025's sign-off run of the metal-only top,
+       which fails only on slew (section 6).
    * - M5
      - Serious
      - The locked bench writes FFFFFFFC to CTRL and expects 00000004 back,
@@ -269,8 +270,9 @@ below.
        The interface specification's CTRL table gains bit 3, the model a
        metal revision with ReLU, and the new cases their own folder.
      - Function checks of ``signoff/galeras_metal.toml`` (bench 12 of 12,
-       RELU tiles of 7 x 7 and 31 x 31 kernels in the ``requant`` run). The
-       netlist of the metal-only revision has not been simulated yet.
+       RELU tiles of 7 x 7 and 31 x 31 kernels in the ``requant`` run), and
+       the gate-level simulation of the metal-only top in run 025's sign-off
+       run (``gatesim`` 24 of 24).
 
 2. Checked and found sound
 ==========================

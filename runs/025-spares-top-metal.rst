@@ -149,53 +149,76 @@ Clock slew (finding 3.1): see the top's sign-off run in section 6.
 =========================================
 
 ``make LEVEL=galeras metal-eco`` ran on the top's first build (before the
-fix of section 3) and three times on its final database:
+fix of section 3) and four times on its final database:
 
-=====================  ======  ======  =========  ==================================
-Base, gates a group    Spares  Groups  Longest    Route
-=====================  ======  ======  =========  ==================================
-first build, no cap    70      11      77.9 um    0 violations, 0 nets without wires
-final, no cap          70      11      77.9 um    9 violations left after 64 passes
-final, at most 6       67      13      75.2 um    24 violations left after 64 passes
-final, at most 4       62      n/a     192.7 um   see below
-=====================  ======  ======  =========  ==================================
+=============================  ======  ======  =========  ===================================
+Base, spare gates a group,     Spares  Groups  Longest    Route
+kept nets' guides
+=============================  ======  ======  =========  ===================================
+first build, no cap, cleared   70      11      77.9 um    0 violations, 1 kept wire changed
+final, no cap, cleared         70      11      77.9 um    9 violations left after 64 passes
+final, at most 6, cleared      67      13      75.2 um    24 violations left after 64 passes
+final, at most 4, cleared      62      n/a     192.7 um   58 violations left after 64 passes
+final, at most 6, own wires    67      13      75.2 um    0 violations, 2 kept wires changed
+=============================  ======  ======  =========  ===================================
 
-On the first build the stage wired 70 spares (11 AO21, 6 AOI21, 7 INVx2, 10
-NAND2, 10 NOR2, 11 OA21, 7 OAI21, 5 XOR2 and 3 SDFHx1 flops: 1 on ``clk``,
-2 on ``hclk``), touched and routed 129 nets with 0 violations and 0 nets
-without wires, changed 133 nets in all (four kept nets moved by the router),
-and placed no cell otherwise. The layers that differ from the base there,
-the masks that a respin needs, are M1 to M5 and V1 to V4; M6, M7, V5 and V6
-are unchanged. Setup and hold by corner, base and after, on that build:
+With the kept nets' guides cleared, the router moved kept nets beside the
+new wires and could not route them back within the space it had: 159 kept
+nets differed after the first try on the final base, and the violations
+lay between moved kept nets around spare group g00 beside the sequencer
+(x 155 to 160 um, y 147 to 153 um). The router reached 1 violation within
+the first 11 passes of each failing try and then rose again. With every
+kept net given the guides of its own wire (``flow/top/metal_route.tcl``),
+the route ended with 0 violations after 4 passes and 530 s (1,428 s
+before), 31,313 kept wires equal and 2 changed. The hold ECO's later rounds
+had already shown that such guides keep the wires that need not move. The
+cap of 6 gates a group stays; whether the route also passes without it was
+not tried.
 
-======  =====  ==========  ==========
-Corner  Check  Base, ps    After, ps
-======  =====  ==========  ==========
-SS      setup  -2.9        -3.3
-SS      hold   +13.2       +13.4
-TT      setup  +135.7      +135.4
-TT      hold   +10.7       +10.6
-FF      setup  +211.7      +211.5
-FF      hold   +2.0        +1.6
-======  =====  ==========  ==========
+The result (``build/metal/galeras/reports/metal_eco.txt``): 67 spares used,
+206 free.
 
-The SS setup miss there is the base's own (section 3), on the same
-endpoint.
+=============  =====  =====
+Cell           Clock  Count
+=============  =====  =====
+AO21x1         -      13
+AOI21x1        -      5
+INVx2          -      5
+NAND2x1        -      8
+NOR2x1         -      7
+OA21x2         -      12
+OAI21x1        -      7
+XOR2x1         -      7
+SDFHx1         clk    1
+SDFHx1         hclk   2
+total                 67
+=============  =====  =====
 
-On the final database the spares chosen are the same (the flops
-``spare_g05_flop`` and ``spare_g04_flop`` on ``hclk`` for CTRL.RELU and the
-RELU bit of the shadow, ``spare_g03_flop`` on ``clk`` for the core copy).
-With 10 to 12 gates wired in each of groups g00 to g03, the router left 9
-spacing and end-of-line violations around group g00 (x 155 to 160 um,
-y 147 to 153 um, beside the sequencer), after 64 passes. Capped at 6 gates
-a group, it reached 1 violation at pass 50 and ended at 24 in the same
-area, all between kept nets that it had moved (``_00265_``,
-``_03945_``, ``seq_pass[8]``, ``_09150_``, ``_21515_`` and others). The
-hold ECO of section 3 now puts its buffers at their loads, which packs the
-sequencer's area tighter than on the first build; this was not measured.
-The third attempt (at most 4 gates a group, 62 spares, longest new
-connection 192.7 um) was started at the end of this run's session; its
-result is given in section 6 if it finished.
+The flops: ``spare_g05_flop`` (hclk) holds CTRL.RELU in the AHB-Lite slave,
+``spare_g04_flop`` (hclk) the RELU bit of the configuration shadow, and
+``spare_g03_flop`` (clk) the core copy. The longest new connection is
+75.2 um (``g_requant[3].u_requant.metal_result_next[4]`` to the D pin of
+``g_requant[3].u_requant.result[4]``). The stage touched and routed 129
+nets; 134 nets differ from the base in their wiring, 0 nets are without
+wires, and no cell is placed otherwise. The layers that differ from the
+base, the masks that a respin needs, are M1 to M6 and V1 to V5 (9 M6
+shapes and 6 V5 vias added); M7 and V6 are unchanged. Setup and hold by
+corner, base and after (``metal_timing_base.txt``, ``metal_timing.txt``):
+
+======  =====  ==========  ==========  ====================================
+Corner  Check  Base, ps    After, ps   Endpoint after
+======  =====  ==========  ==========  ====================================
+SS      setup  +54.1       +54.0       ``u_load_port.beat_index[6]``
+SS      hold   +15.1       +15.3       ``u_load_port.write_data[106]``
+TT      setup  +170.7      +170.7      ``u_store_port.outstanding[1]``
+TT      hold   +11.0       +10.8       ``g_drain[2].captured[28]``
+FF      setup  +232.8      +232.8      ``u_store_port.outstanding[1]``
+FF      hold   +2.3        +2.2        ``g_drain[2].captured[28]``
+======  =====  ==========  ==========  ====================================
+
+No path needed a repair. On the first build the stage wired 70 spares with
+the same flops, changed M1 to M5 and V1 to V4 only, and its SS setup
+(-3.3 ps) was the first build's own miss (section 3).
 
 6. Sign-off
 ===========
@@ -210,8 +233,21 @@ Level                 Verdict                            Setup, ps    Hold, ps  
 ``galeras``           SIGNOFF PASS, 29 checks            +54.1        +2.3       220.30
 ``galeras_part_eco``  SIGNOFF PASS, 29 checks            +42.3        +5.4       42.065
 ``galeras_eco``       SIGNOFF PASS, 29 checks            +54.1        +2.4       223.44
-``galeras_metal``     not run (no metal-only top)        n/a          n/a        n/a
+``galeras_metal``     SIGNOFF FAIL, 29 of 30 pass        +51.0        +2.2       220.30
 ====================  =================================  ===========  =========  =========
+
+``galeras_metal`` fails one check, ``electrical``: 9 pins over the 320 ps
+slew limit at SS in both modes, the worst ``spare_g06_oa/B`` (375.7 ps) and
+``spare_g13_ao/A2`` (375.4 ps), inputs of the ReLU muxes on new nets that
+one small spare gate drives to several requantizer bits; capacitance passes
+(worst 14.3 fF against 23.0 fF). Its ``frozen`` check (with ``base_layers``,
+``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``),
+``equiv`` against the changed RTL, ``crossings`` (9 of 9, with
+``spare_g04_flop`` as a qualified crossing), ``gatesim``, ``bench``,
+``routing``, ``drc``, ``lvs``, ``power`` and ``slack`` pass. The figures
+that this run wrote to ``runs/signoff.csv`` come from the failing run and
+are to be written again once the slew is repaired (with a spare buffer on
+each such net).
 
 The record check is not applicable in a ``--record`` run, which writes the
 figures to ``runs/signoff.csv`` instead; the partition's first run, without
@@ -223,10 +259,14 @@ limit is 60 ps), with the SRAM clock pins on leaves of their own
 on ``clknet_leaf_93_clk_regs``, a BUFx8 leaf that also drove an SRAM clock
 pin of 25 fF 24.9 um away). The partition's is 40.6 ps.
 
-``make check-scan`` at both levels: the scan shift simulation passes with
-the spare flops in the chains (top: 58 chains, 24,649 flops, 804 shift
-cycles at 10 ns).
+``make checks THREADS=4`` on these databases: the scan shift simulation
+passes at both levels with the spare flops in the chains (top: 58 chains,
+24,649 flops, 804 shift cycles at 10 ns), the four-state reset simulation
+passes (2 tiles), flat timing passes (func setup +33.9 ps at SS, hold
++15.1 ps at SS and +2.4 ps at FF; shift setup +706.5 ps), the spares are
+unchanged in the three final databases, and ``tools/check_targets.py``
+fails 2 of 15 targets: the top's ``clk`` skew and insertion (76.3 ps and
+496.5 ps, the miss listed in ``signoff/pending``) and the top's hold
+buffers (2,997, at most 2,825).
 
-Not run here: ``make checks`` in full (flat timing, four-state reset,
-targets), ``galeras_metal``'s sign-off, the hand-offs, and the release run
-with its peak memory.
+Not run here: the hand-offs, and the release run with its peak memory.

@@ -28,6 +28,20 @@ galeras_eco,setup_slack_ns,0.054122
 galeras_eco,synth_cells,26234
 galeras_eco,timed_endpoints,22652
 galeras_eco,wire_length_um,344186
+galeras_metal,bench_tile31_cycles,34076
+galeras_metal,cell_area_um2,4379.79
+galeras_metal,core_area_um2,94711.7
+galeras_metal,die_area_um2,95914.5
+galeras_metal,excepted_endpoints,2392
+galeras_metal,exceptions,8
+galeras_metal,hold_slack_ns,0.002156
+galeras_metal,max_delays_ns,10.943
+galeras_metal,period_ns,0.943
+galeras_metal,power_mw,220.302
+galeras_metal,setup_slack_ns,0.050963
+galeras_metal,synth_cells,26205
+galeras_metal,timed_endpoints,22618
+galeras_metal,wire_length_um,347725
 galeras_part,bench_tile31_cycles,34076
 galeras_part,cell_area_um2,4697.47
 galeras_part,core_area_um2,14808.6

@@ -338,7 +338,7 @@ def connect(iterm, net):
 # 2 x 1 um, and with 10 of its gates wired (group g00 of run 025) the router
 # left 9 spacing violations among their pins after 64 iterations. Flops do
 # not count, as each group holds one.
-MAX_GATES_PER_GROUP = 4
+MAX_GATES_PER_GROUP = 6
 
 
 def group_full(spare):

@@ -82,14 +82,25 @@ foreach net $routed {
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-# Kept nets lose their guides, and the clock trunks their non-default rule,
-# which the router would otherwise take as leave to reroute them.
+# Kept nets get the guides of their own wires in place of the global
+# route's, and the clock trunks lose their non-default rule, which the
+# router would otherwise take as leave to reroute them. The router moves
+# kept nets beside the new wires, and a kept net without guides has nowhere
+# to go: on run 025's final top, with the kept nets' guides cleared, the
+# route ended with 9, 24 and 58 violations between moved kept nets around
+# the sequencer (three spare choices). The hold ECO's later rounds give
+# every net such guides and keep every wire that they do not need to move.
 set trunks {}
+set guided 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || $net in $routed} {
         continue
     }
     $net clearGuides
+    if {[$net getWire] ne "NULL"} {
+        eco_guides_from_wire $net
+        incr guided
+    }
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL"} {
         lappend trunks $net $rule [eco_wire_shapes $net]
@@ -97,6 +108,7 @@ foreach net [$block getNets] {
     }
 }
 puts "metal route: $touched nets touched, [llength $freed] freed for pins,\
+      $guided kept nets given the guides of their wires,\
       [expr {[llength $trunks] / 3}] trunk rules detached"
 
 set start [clock milliseconds]
