@@ -277,7 +277,7 @@ for number, members in sorted(groups.items()):
     if low is None or high is None:
         raise SystemExit("metal ECO: tie cells of spare group %s are not connected" % number)
     for role, inst in members.items():
-        kind = re.sub(r"\d$", "", role)
+        kind = role if role in ("buf2", "buf4") else re.sub(r"\d$", "", role)
         if kind not in ROLE_MASTERS:
             continue
         if not inst.getMaster().getName().startswith(ROLE_MASTERS[kind] + "_"):
@@ -372,6 +372,7 @@ RECIPES = {
     "OA21":  [("oa", {"A1": 0, "A2": 1, "B": 2})],
     "AOI21": [("aoi", {"A1": 0, "A2": 1, "B": 2})],
     "OAI21": [("oai", {"A1": 0, "A2": 1, "B": 2})],
+    "BUF":   [("buf4", {"A": 0}), ("buf2", {"A": 0})],
 }
 TWO_CELLS = {"AND2": "NAND2", "AO21": "AOI21", "OA21": "OAI21"}
 
@@ -614,8 +615,19 @@ for channel, flops in enumerate(requant_flops):
     prefix = "g_requant[%d].u_requant." % channel
     bits = [pin_net(inst, "D") for inst in flops]
     keep = gate("NAND2", [core_relu, bits[RESULT_BITS - 1]], prefix + "metal_keep", requant_points[channel])
+    # keep reaches the eight bits' gates, spread over up to some 75 um: from
+    # one small spare gate the far inputs saw 375 ps of slew at SS (limit
+    # 320 ps, run 025), so each half of the bits takes a spare buffer.
+    halves = [flops[:RESULT_BITS // 2], flops[RESULT_BITS // 2:]]
+    keep_bits = {}
+    for half, members in enumerate(halves):
+        buffered_keep = gate("BUF", [keep], prefix + "metal_keep_buf[%d]" % half,
+                             mean([centre(inst) for inst in members]))
+        for inst in members:
+            keep_bits[inst.getName()] = buffered_keep
     for bit, inst in enumerate(flops):
-        cleared = gate("AND2", [bits[bit], keep], prefix + "metal_result_next[%d]" % bit, centre(inst))
+        cleared = gate("AND2", [bits[bit], keep_bits[inst.getName()]], prefix + "metal_result_next[%d]" % bit,
+                       centre(inst))
         connect(inst.findITerm("D"), cleared)
     result_next.append(bits)
 
