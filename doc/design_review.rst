@@ -260,8 +260,8 @@ below.
        ``spare_g04_flop`` (hclk) and ``spare_g03_flop`` (clk), and
        ``signoff/galeras_metal.toml`` lists ``spare_g04_flop`` as a
        qualified crossing: ``crossings`` passes (9 of 9) and the frozen
-       clock tree holds in run 025's sign-off run of the metal-only top,
-       which fails only on slew (section 6).
+       clock tree holds in run 025's sign-off runs of the metal-only top
+       (SIGNOFF PASS after a slew repair, section 6).
    * - M5
      - Serious
      - The locked bench writes FFFFFFFC to CTRL and expects 00000004 back,

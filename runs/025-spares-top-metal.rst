@@ -216,9 +216,24 @@ FF      setup  +232.8      +232.8      ``u_store_port.outstanding[1]``
 FF      hold   +2.3        +2.2        ``g_drain[2].captured[28]``
 ======  =====  ==========  ==========  ====================================
 
-No path needed a repair. On the first build the stage wired 70 spares with
+These figures are of the route before the slew repair below; after it see
+the next paragraph. On the first build the stage wired 70 spares with
 the same flops, changed M1 to M5 and V1 to V4 only, and its SS setup
 (-3.3 ps) was the first build's own miss (section 3).
+
+The sign-off run of that result failed on slew only (section 6). Each
+requantizer's keep net then ran from one small spare gate to the eight
+bits' gates, so each half of the bits now takes a spare buffer (BUFx4 or
+BUFx2 of the groups, which the stage had not offered before; commit
+a56f4b2). That result, the one this run leaves: 72 spares (8 of them buffers: 4 BUFx4
+and 4 BUFx2), 249 free, 133 nets touched and
+routed with 0 violations, 0 nets without wires and 0 kept wires changed;
+longest new connection 76.7 um. Layers that differ from the base: M1 to M7
+and V1 to V6 (6 M7 shapes and 4 V6 vias added), so every routing layer of
+the top but M8 and M9 is a mask of this change. Setup at SS +54.1 to
++54.3 ps, hold at SS +15.1 to +15.7 ps, at TT +11.0 to +10.0 ps and at FF
++2.3 to +1.4 ps (``g_drain[2].captured[28]``, a base path beside the new
+wires). No path needed a repair.
 
 6. Sign-off
 ===========
@@ -234,6 +249,7 @@ Level                 Verdict                            Setup, ps    Hold, ps  
 ``galeras_part_eco``  SIGNOFF PASS, 29 checks            +42.3        +5.4       42.065
 ``galeras_eco``       SIGNOFF PASS, 29 checks            +54.1        +2.4       223.44
 ``galeras_metal``     SIGNOFF FAIL, 29 of 30 pass        +51.0        +2.2       220.30
+``galeras_metal``     SIGNOFF PASS, 30 checks            +51.4        +1.4       220.30
 ====================  =================================  ===========  =========  =========
 
 ``galeras_metal`` fails one check, ``electrical``: 9 pins over the 320 ps
@@ -246,8 +262,10 @@ one small spare gate drives to several requantizer bits; capacitance passes
 ``spare_g04_flop`` as a qualified crossing), ``gatesim``, ``bench``,
 ``routing``, ``drc``, ``lvs``, ``power`` and ``slack`` pass. The figures
 that this run wrote to ``runs/signoff.csv`` come from the failing run and
-are to be written again once the slew is repaired (with a spare buffer on
-each such net).
+were written again by the run after the repair (section 5), the second
+``galeras_metal`` row: SIGNOFF PASS, 30 checks, worst slew 286.2 ps
+against 320 ps, with ``frozen`` (``base_layers`` kept), ``equiv`` and
+``crossings`` passing. It is a development run, not the release run.
 
 The record check is not applicable in a ``--record`` run, which writes the
 figures to ``runs/signoff.csv`` instead; the partition's first run, without

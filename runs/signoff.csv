@@ -34,14 +34,14 @@ galeras_metal,core_area_um2,94711.7
 galeras_metal,die_area_um2,95914.5
 galeras_metal,excepted_endpoints,2392
 galeras_metal,exceptions,8
-galeras_metal,hold_slack_ns,0.002156
+galeras_metal,hold_slack_ns,0.001429
 galeras_metal,max_delays_ns,10.943
 galeras_metal,period_ns,0.943
-galeras_metal,power_mw,220.302
-galeras_metal,setup_slack_ns,0.050963
+galeras_metal,power_mw,220.305
+galeras_metal,setup_slack_ns,0.051422
 galeras_metal,synth_cells,26205
 galeras_metal,timed_endpoints,22618
-galeras_metal,wire_length_um,347725
+galeras_metal,wire_length_um,348388
 galeras_part,bench_tile31_cycles,34076
 galeras_part,cell_area_um2,4697.47
 galeras_part,core_area_um2,14808.6

@@ -57,12 +57,13 @@ given in run 025, section 6):
 - the metal-only revision, output ReLU on CTRL bit 3, as RTL and bench
   patches in `eco/metal/` with the model's `metal` revision and cases in
   `tests/cases/relu/`, and its stage `make LEVEL=galeras metal-eco`, which
-  rewires 67 spare cells of the routed base top (at most 6 gates a group)
-  and routes the 129 nets it touches with every kept net on guides of its
-  own wire (0 violations, 2 kept wires moved; layers M1 to M6 and V1 to V5
-  differ from the base, M7 and V6 do not); `make signoff` builds it and
-  signs off `galeras_metal`, and `make handoff REVISION=metal` hands it
-  off;
+  rewires 72 spare cells of the routed base top (at most 6 gates a group,
+  a spare buffer on each half of each requantizer's keep net) and routes
+  the 133 nets it touches with every kept net on guides of its own wire
+  (0 violations, 0 kept wires moved; layers M1 to M7 and V1 to V6 differ
+  from the base, setup +54.3 ps, hold +1.4 ps at FF); `make signoff` builds
+  it and signs off `galeras_metal` (SIGNOFF PASS in run 025's development
+  run), and `make handoff REVISION=metal` hands it off;
 - in the top's hold ECO: each new hold buffer at the centre of its loads
   (a buffer halfway along the `ld_sel[1]` input net had left setup at
   -2.9 ps), a 2 ps hold guard with up to four rounds, and the pin of a
@@ -82,7 +83,7 @@ unless the row says otherwise. "Base" and "ECO" are the two revisions.
 
 | Target | Specification | Release 1.1 (run 019) | Release 1.2 (run 023) | Release 1.3 in progress (run 025, development builds, not a release) |
 |---|---|---|---|---|
-| Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | base: partition +41.3 ps, top +30.1 ps; ECO: partition +39.2 ps, top +30.1 ps | base: partition +46.3 ps, top +43.5 ps; ECO: partition +45.8 ps, top +43.5 ps | base: partition +46.3 ps, top +54.1 ps; ECO: partition +42.3 ps, top +54.1 ps; metal-only top +51.0 ps |
+| Setup at SS, func, 5% OCV | slack >= 0 at 943 ps | base: partition +41.3 ps, top +30.1 ps; ECO: partition +39.2 ps, top +30.1 ps | base: partition +46.3 ps, top +43.5 ps; ECO: partition +45.8 ps, top +43.5 ps | base: partition +46.3 ps, top +54.1 ps; ECO: partition +42.3 ps, top +54.1 ps; metal-only top +51.4 ps |
 | Hold, every corner | slack >= 0 | base: partition +5.4 ps, top +2.1 ps; ECO: partition +2.9 ps, top +2.3 ps | base: partition +5.3 ps, top +1.8 ps; ECO: partition +5.2 ps, top +2.0 ps | base: partition +5.1 ps, top +2.3 ps; ECO: partition +5.4 ps, top +2.4 ps |
 | Hold buffers | at most 1,450 a partition and 2,825 in the top (release 1.2 goal) | 2,899 a partition, 5,651 in the top, 17,247 in all | 1,073 a partition, 2,642 in the top, 6,934 in all (ECO partition 1,074) | 1,058 a partition; 2,997 in the top (miss by 172: 905 on SRAM inputs against 624) |
 | Power, tile workload | at most release 1.0's (41.3 mW, 220.5 mW) | base: partition 41.33 mW, top 220.46 mW; ECO: 42.13 mW, 223.62 mW | base: partition 41.25 mW, top 220.18 mW; ECO: 42.05 mW, 223.32 mW | base: partition 41.27 mW, top 220.30 mW; ECO: 42.07 mW, 223.44 mW (spares included) |
@@ -98,7 +99,7 @@ unless the row says otherwise. "Base" and "ECO" are the two revisions.
 | Static IR drop | 1.5% a level, 3% added | base: partition 0.79%, top 1.31%; ECO: 0.80%, 1.34% | base: partition 0.79%, top 1.31%; ECO: 0.82%, 1.34% | base: partition 0.79%, top 1.31%; ECO: 0.82%, 1.34% |
 | Mutants | 85%, 70% in control | partition 93.3% / 85.0% (ECO 80.0% in control), top 100% / 90.0% | the same | partition 93.3% / 90.0% (ECO 93.3% / 80.0%), top 100% / 90.0% |
 | Coverage | 90% lines and branches | partition 100% / 100%, top 99.2% / 98.2% | the same | partition 100% / 100%, top 99.2% / 98.2% |
-| Sign-off | SIGNOFF PASS, `--release` | all four PASS, `--release` PASS (one run) | all four PASS in one run, `--release` PASS | four PASS in development runs; `galeras_metal` FAIL on 9 pins over the slew limit at SS (frozen with `base_layers`, equivalence and crossings pass); no `--release` run |
+| Sign-off | SIGNOFF PASS, `--release` | all four PASS, `--release` PASS (one run) | all four PASS in one run, `--release` PASS | all five PASS in development runs (`galeras_metal` after a slew repair; frozen with `base_layers`, equivalence and crossings pass); no `--release` run |
 
 ## What is closed and what is open
 
@@ -143,11 +144,10 @@ Open:
   624, `tools/hold_trace.py`); its cause (the SRAM leaves of the tree stage,
   the spares' places, or both) is not measured, and no attempt to win the
   buffers back has been made. `make checks` fails this target as well.
-- The metal-only top fails sign-off on slew: 9 inputs of its ReLU muxes
-  at 375 ps against 320 ps at SS, on new nets that one small spare gate
-  drives to several requantizer bits (run 025, section 6). A spare buffer on
-  each such net is the repair to make; its other checks, `frozen` with
-  `base_layers`, `equiv` and `crossings` included, pass.
+- The metal-only change now reaches M7 and V6 (the spare buffers' wires),
+  so a respin needs every routing mask of the top but M8 and M9; fewer
+  masks would need the spare buffers' nets kept below M7, which was not
+  tried.
 - The metal-only stage's global route is a full one over the nets whose
   wires it destroys, not an incremental one, and it times func mode only.
   The mutant draw of `galeras_metal` covers the whole design and drew none
