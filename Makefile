@@ -4,6 +4,12 @@
 
 SHELL := /bin/bash
 
+# A stage whose recipe fails leaves no database behind: the top's hold ECO
+# writes 5_3_eco.odb after each round, and a later round's failure would
+# otherwise leave a half-repaired database newer than its digest, which the
+# next make takes as done.
+.DELETE_ON_ERROR:
+
 LEVEL        ?= galeras_part
 THREADS      ?= 4
 SIGNOFF_MODE ?= func

@@ -48,10 +48,19 @@ export SCAN_GROUPS             = clk:48-56 hclk:57
 export HOLD_MARGIN_PS          = 15
 export PORT_HOLD_MARGIN_PS     = 10
 export ECO_HOLD_MARGIN_PS      = 10
+# Levels that each SRAM's clock leaf is moved up the free tree after the
+# tree is built (flow/top/cts.tcl); 0 keeps the leaf where the tree put it.
+# SRAM_CLOCK_TAP_PLACE: a raised leaf stays at its pin (pin) or takes the
+# place of the last tree buffer that it passed (parent).
+export SRAM_CLOCK_TAP_LEVELS  ?= 0
+export SRAM_CLOCK_TAP_PLACE   ?= pin
 # A round of the hold ECO repairs unless the worst hold slack is at least
 # this guard: run 025's second round left +0.1 ps, where sign-off's timing
 # has read up to 0.2 ps below the flow's (run 023).
 export ECO_HOLD_GUARD_PS       = 2
+# The hold ECO's buffer cap, in percent of the top's cells (repair_timing
+# -max_buffer_percent); a round that reaches it stops the stage (RSZ-0060).
+export ECO_MAX_BUFFER_PERCENT ?= 2
 
 # GDS: the kit's SRAMs have no layout and stay black boxes
 export PART_GDS                = build/galeras_part/final.gds
@@ -167,7 +176,7 @@ $(T)/place.png: $(T)/3_place.odb flow/top/picture.py flow/common/layout_picture.
 # Clock tree
 # ------------------------------------------------------------------------------
 $(T)/4_cts.digest: $(T)/3_place.odb flow/top/cts.tcl flow/top/clock.tcl flow/common/clock_tree.tcl flow/common/scan_order.tcl $(TOP_TIMING_INPUTS) FORCE
-	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS) $(PORT_HOLD_MARGIN_PS) $(SCAN_GROUPS) $(SCAN_ORDER))
+	$(call digest,$(SIGNOFF_MODE) $(HOLD_MARGIN_PS) $(PORT_HOLD_MARGIN_PS) $(SCAN_GROUPS) $(SCAN_ORDER) $(SRAM_CLOCK_TAP_LEVELS) $(SRAM_CLOCK_TAP_PLACE))
 $(T)/4_cts.odb: $(T)/4_cts.digest
 	$(call run,$(T)/logs/4_cts.log,$(OPENROAD) flow/top/cts.tcl)
 	$(call spare_check,$(T),$(T)/4_cts.odb)
@@ -193,7 +202,7 @@ $(T)/5_route.odb: $(T)/5_route.digest
 # Hold ECO on the routed database
 $(T)/5_3_eco.digest: $(T)/5_route.odb flow/top/extract.tcl flow/top/eco.tcl flow/top/routing_view.tcl \
                      flow/common/eco_route.tcl $(TOP_TIMING_INPUTS) FORCE
-	$(call digest,$(SIGNOFF_MODE) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_GUARD_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call digest,$(SIGNOFF_MODE) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_GUARD_PS) $(ECO_MAX_BUFFER_PERCENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(T)/5_3_eco.odb: $(T)/5_3_eco.digest
 	$(call run,$(T)/logs/5_3_extract.log,$(OPENROAD) flow/top/extract.tcl)
 	@rm -f $(T)/5_3_eco_pins.txt $(T)/5_3_eco.done

@@ -488,6 +488,7 @@ proc eco_wire_check {snapshot changed} {
     set open 0
     foreach net $changed {
         if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            puts "ECO: left open: [$net getName]"
             incr open
         }
     }

@@ -62,6 +62,42 @@ proc inst_centre {inst} {
 # ------------------------------------------------------------------------------
 # Connect a macro clock pin to the register leaf of its own clock whose driver
 # lies nearest the pin. The root is the net that the pin had before the tree.
+# Move an SRAM's clock leaf (the buffer that drives the pin alone) up the
+# tree by the given number of levels: its input goes to the input net of the
+# tree buffer that feeds it, which takes that buffer's stage and, with it,
+# the long wire from the group's driver to the pin off the SRAM's clock path.
+# Only buffers of the free tree's groups are passed (names *_free_tree_*),
+# never the head, the trunk, a gate's tree or a clock gate. With place
+# "parent" the leaf is then put where the last buffer it passed stands, so
+# that the net it joins keeps its length and the leaf drives the wire to
+# the pin; with "pin" it stays at the pin. Returns the number of levels
+# taken.
+proc raise_sram_leaf {pin levels place} {
+    set leaf [net_driver [$pin getNet]]
+    set input [input_pin $leaf]
+    set taken 0
+    set passed NULL
+    while {$taken < $levels} {
+        set parent [net_driver [$input getNet]]
+        if {$parent eq "NULL" || ![string match {*_free_tree_*} [$parent getName]]} {
+            break
+        }
+        set above [[input_pin $parent] getNet]
+        $input disconnect
+        $input connect $above
+        set passed $parent
+        incr taken
+    }
+    if {$place eq "parent" && $passed ne "NULL"} {
+        lassign [$passed getLocation] x y
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+    } elseif {$place ni {pin parent}} {
+        error "SRAM leaf place '$place', not pin or parent"
+    }
+    return $taken
+}
+
 proc hang_on_nearest_leaf {pin root} {
     lassign [iterm_centre $pin] x y
     set best ""

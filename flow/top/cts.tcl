@@ -133,6 +133,13 @@ foreach clock {clk hclk} {
         dict set branches($clock) [$gate getName] [$gate findITerm CLK]
     }
 }
+# SRAM clock taps (SRAM_CLOCK_TAP_LEVELS, default 0): each SRAM leaf moved
+# up the free tree by that many levels after the tree is rebuilt above it,
+# and placed as SRAM_CLOCK_TAP_PLACE says (pin or parent).
+foreach {pin net} $sram_pins {
+    set taken [raise_sram_leaf $pin $::env(SRAM_CLOCK_TAP_LEVELS) $::env(SRAM_CLOCK_TAP_PLACE)]
+    puts "SRAM clock leaf of [[$pin getInst] getName] raised $taken of $::env(SRAM_CLOCK_TAP_LEVELS) levels"
+}
 detailed_placement
 estimate_parasitics -placement
 

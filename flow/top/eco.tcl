@@ -119,7 +119,7 @@ set cells_before [llength [$block getInsts]]
 # 025), so the partition's 10 ps is used here too.
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 10 \
-    -max_buffer_percent 2 -verbose
+    -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose
 set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] $test_controls
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "ECO: round $round, $added hold buffers"
