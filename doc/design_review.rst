@@ -219,7 +219,8 @@ below.
        ties, clocks and places after every later stage.
      - The check at every stage of run 024's partition and run 025's top
        builds (all pass), and ``tests/spares_check_test.py`` (a moved, a
-       removed and an untied spare fail). Release run not yet made.
+       removed and an untied spare fail). Release run 026: the check passes
+       on every stage and on the three final databases in ``make checks``.
    * - M2
      - Serious
      - A spare flop with its clock tied, off the chains, or with an
@@ -234,7 +235,9 @@ below.
      - Tile power of run 024 (41.272 mW, goal 41.3), and run 025's
        development sign-off runs of both levels with spares (structure, gate
        simulation and power pass; top 220.3 mW, goal 220.5). The project's
-       scan shift simulation with spares: run 025, section 6.
+       scan shift simulation with spares: run 025, section 6. Release run
+       026: the same figures in sign-off runs with ``--release``, scan shift
+       passes at both levels.
    * - M3
      - Serious
      - A fresh synthesis of the changed RTL diffed against the routed base
@@ -245,7 +248,8 @@ below.
        word. The resynthesized netlist is only the equivalence reference.
      - Equivalence of the harness top of run 024 against the changed RTL
        (pass), and of the metal-only top on run 025's base with spares
-       (``equiv`` passes in its sign-off run, run 025, section 6).
+       (``equiv`` passes in its sign-off run, run 025, section 6), and again
+       in release run 026 (``equiv`` 6 of 6, ``--release``).
    * - M4
      - Serious
      - The nearest free spare gives the hclk register of RELU a clk spare.
@@ -261,7 +265,8 @@ below.
        ``signoff/galeras_metal.toml`` lists ``spare_g04_flop`` as a
        qualified crossing: ``crossings`` passes (9 of 9) and the frozen
        clock tree holds in run 025's sign-off runs of the metal-only top
-       (SIGNOFF PASS after a slew repair, section 6).
+       (SIGNOFF PASS after a slew repair, section 6) and in release run
+       026 (``crossings`` 9 of 9, ``frozen`` 6 of 6, ``--release``).
    * - M5
      - Serious
      - The locked bench writes FFFFFFFC to CTRL and expects 00000004 back,
@@ -272,7 +277,8 @@ below.
      - Function checks of ``signoff/galeras_metal.toml`` (bench 12 of 12,
        RELU tiles of 7 x 7 and 31 x 31 kernels in the ``requant`` run), and
        the gate-level simulation of the metal-only top in run 025's sign-off
-       run (``gatesim`` 24 of 24).
+       run (``gatesim`` 24 of 24); both again in release run 026 (``bench``
+       16 of 16, ``gatesim`` 24 of 24).
 
 2. Checked and found sound
 ==========================

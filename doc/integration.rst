@@ -17,23 +17,29 @@ tile sequencer, requantization, the 128-bit load and store ports and an
 AHB-Lite slave. The ports, registers and transfer rules are given in the
 interface specification, and the architecture in the specification.
 
-The macro is delivered in two revisions. The base revision clears the
+The macro is delivered in three revisions. The base revision clears the
 accumulator banks at the start of every tile. The ECO revision changes only
 the partition, by a script on its routed database, with the floorplan, pins,
 power grid and clock tree frozen, so the outline, pins and supply of both
 levels are the same in both revisions. Release 1.3 adds a third, the
 metal-only revision, which changes only the top's metal and via layers on
 spare cells placed in the base (output ReLU, CTRL bit 3; specification,
-sections 4.6 and 5.4). Its sign-off and hand-off are those of release 1.3,
-which is not yet signed off; the rest of this document describes release
-1.2 unless a section says otherwise.
+sections 4.6 and 5.4).
 
-Both revisions are signed off at both levels (``SIGNOFF PASS`` on
-``galeras_part``, ``galeras``, ``galeras_part_eco`` and ``galeras_eco``,
-release 1.2, release run 023 of commit 3c338fc, which holds the same design
-and flow files as commit f7fcb83). Every figure below is measured on the
-databases of run 021, which runs 022 and 023 repeat figure for figure; the
-views of section 10 are written from run 023's databases.
+Release 1.3 is signed off: one release run (run 026, commit d5e11af) gave
+``SIGNOFF PASS`` on ``galeras_part``, ``galeras``, ``galeras_part_eco``,
+``galeras_eco`` and ``galeras_metal``, each with ``--release``, and the
+views of section 10 of all three revisions come from its databases. The
+RTL, the constraints and the floorplan, pin, power grid and macro scripts
+are release 1.2's (unchanged from commit 3c338fc to d5e11af); the two
+releases' layouts were not compared shape by shape. Release 1.3 adds the spare cells at both levels and a leaf buffer of its
+own for each SRAM clock pin at the top. Its sign-off figures: setup +46.3
+ps (partition) and +54.1 ps (top), hold +5.1 and +2.3 ps, tile power
+41.272 mW and 220.30 mW, clock slew at TT 40.6 and 27.9 ps; the metal-only
+top +51.4 ps, +1.4 ps and 220.30 mW. The clock arrivals, port skew,
+budgets and other figures of sections 3 to 9 were measured on release
+1.2's databases (run 021, repeated by runs 022 and 023) and were not
+measured again for release 1.3, except where a section names run 026.
 
 
 2. Outlines
@@ -441,8 +447,10 @@ None of them changes the outline, pins, supply or timing views.
 ============================  ====================================================  ========
 Miss                          Figure                                                Run
 ============================  ====================================================  ========
-Clock insertion, top          latest register at 494.6 ps and 80.7 ps of register   021
+Clock insertion, top          latest register at 496.5 ps and 76.3 ps of register   026
                               skew against the project's 300 ps and 47.2 ps
+                              (release 1.2: 494.6 ps and 80.7 ps, run 021)
+Hold buffers, top             2,997 against the project's goal of 2,825             026
 ============================  ====================================================  ========
 
 The insertion miss is inside the macro. The port budgets of section 7 count

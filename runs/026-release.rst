@@ -50,9 +50,16 @@ them.
 
 The mutant draws of the three tops left survivors 100 and 104 in control
 logic, the two that run 006 analysed (one slows only narrow tiles' rows,
-the other changes a sequencer register only while the core is idle); the
-partition draws left the survivors of runs 006 and 013. Every ``mutants``
-check passed its bars.
+the other changes a sequencer register only while the core is idle). The
+ECO partition's draw left the six survivors that run 013 analysed. The base
+partition's draw (93.3% over all modules, 85% in control, as since run
+010) left five: 20 (the reset of a bank's ``data_drain`` lost), 99 and 103
+(two faults of the flush counter) and 101 (an SRAM model's read enable
+stuck on) read as the same kinds as run 013's survivors 13, 96, 98 and
+108, which change no output; 16 (bit 34 of the bank SRAM model's write-mask
+merge stuck at 0) was not analysed. No record analysed these five before,
+and none has a better test; they stay open. Every ``mutants`` check passed
+its bars.
 
 2. Project checks
 =================
@@ -203,4 +210,94 @@ to clock them earlier: at FF the worst setup slack into an SRAM input is
 +621 ps, out of an SRAM +543 ps, and the worst hold slack out of an SRAM
 +186 ps.
 
-ATTEMPTS
+Attempts. Each was made after the release run, on a copy of the release
+folder at commit d5e11af with the switches of commit 8319888, from the
+tree stage on (``make LEVEL=galeras THREADS=8 ... build/galeras/5_3_eco.odb``),
+two or three side by side at eight threads each:
+
+1. Each SRAM leaf one level up the free tree, still at its pin
+   (``SRAM_CLOCK_TAP_LEVELS=1``): its input joins the net above its group's
+   driver, which takes that driver's stage off the SRAM's clock path.
+2. Two levels up (``SRAM_CLOCK_TAP_LEVELS=2``), onto the free tree's head.
+3. One level up, with the leaf put where the group driver stands
+   (``SRAM_CLOCK_TAP_LEVELS=1 SRAM_CLOCK_TAP_PLACE=parent``), so that the
+   net above keeps its length and the leaf drives the wire to the pin.
+
+==================================  ==========  ==========  ==========  ==========
+Figure                              Release     Attempt 1   Attempt 2   Attempt 3
+==================================  ==========  ==========  ==========  ==========
+tree stage: register skew, ps       51.3        60.7        67.9        51.2
+tree stage: insertion, ps           508.4       517.8       515.7       508.3
+tree stage: hold buffers            1,887       1,681       1,466       2,035
+global route: setup / hold, ps      +10.6 /     +20.0 /     n/a /       +11.8 /
+                                    -20.6       -16.5       -61.9       -18.7
+routed: setup / hold, ps            +53.9 /     +51.3 /     stopped     +49.2 /
+                                    -27.9       -35.1                   -21.2
+routed: hold TNS, ps                -4,449.7    -3,149.7    stopped     -2,904.3
+hold ECO round 1: buffers           1,024       891         stopped     770
+hold buffers after round 1          2,911       2,572       stopped     2,805
+  of which on SRAM inputs           n/a         622         stopped     801
+hold ECO: final                     2,997       not reached stopped     2,856
+setup / hold after the ECO, ps      +54.1 /     +53.6 /     stopped     +45.3 /
+                                    +2.3        -2.1 (a)                +2.1
+SRAM clocks at FF, ps               292.1 -     268.9 -     n/a         275.3 -
+                                    344.6       312.7 (a)               325.8
+==================================  ==========  ==========  ==========  ==========
+
+(a) Attempt 1 after its first round and the route of the seven nets that
+the round left without wires (below), before a second round.
+
+The tree stage's skew and insertion are its placement estimates
+(``clock_tree.txt``), the global-route and routed figures the stage
+reports at SS and FF, and every hold-buffer count is ``tools/hold_trace.py``
+on the stage's database (the tree stage's repair reported 1,410 insertions
+for attempt 3's 2,035 instances, and equal counts for the others). Attempt 2 was judged at global route and stopped there:
+the eight SRAM leaves' wires on the head net widened the skew to 67.9 ps and
+left hold at -61.9 ps, worse than the release. Attempt 3's first hold
+round stopped at the ECO's buffer cap (``RSZ-0060`` after 722 insertions,
+with every hold slack at or above 0 ps but some below the 10 ps margin) and
+was run again with ``ECO_MAX_BUFFER_PERCENT=4``; its leaves at the group
+drivers kept the tree as the release's, but the leaf now drives the long
+wire to the pin, which the tree stage's estimates made later still (2,035
+buffers at the tree); routed, the SRAM clocks came only 0 to 22 ps earlier
+than the release's and the write-data registers' clocks (mean 268.2 ps)
+stayed where they were: 2,856 buffers, 31 over the goal, with setup down to
++45.3 ps.
+
+Attempt 1 stopped in its second hold round: ``ECO route left 1 nets
+open``. The round was run again with the name of each net left open
+printed (commit 8319888); that run was killed by the kernel's out-of-memory
+killer at 12.7 GB, because a CI dry run had been started beside it (a
+detailed route and a CI run do not fit together in the machine's 47 GB).
+Run a third time alone, it named the net:
+``g_tile[0].u_tile_ram.address[1]``, one of six address nets of
+``g_tile[0]`` (and ``scan_in[53]``) that the first round's detailed router
+had rewritten without shapes although they were kept nets (the round's
+``wire changed on ..., now without shapes`` lines). In the second round
+such a net has no wire to take guides from; it was among the 465 nets
+that the round routed, and the router left it open: the cause of review finding 3.2 again,
+now stopping the stage where the release's flow reaches ``5_4_opens``.
+The seven nets without wires after the first round were then routed by
+the script of stage ``5_4_opens`` on that round's database, which was
+extracted again and taken up by the second round (by hand, with the stage's
+own commands): it repaired with 78 buffers, and the detailed router then
+stopped on ``checkConnectivity break, net scan_in[40]`` and crashed with a
+segmentation fault. Attempt 1 therefore has no final count. After its
+first round it held 2,572 buffers, 253 under the goal, 622 of them on SRAM
+inputs (the release: 2,911 after its first round, 905 on SRAM inputs at
+its end), its
+SRAM clocks came 9 to 49 ps earlier than the release's (268.9 to 312.7 ps
+against the write-data registers' 268.5 ps), and its remaining hold repair
+was a -2.1 ps worst slack; the release's later rounds added 86 buffers. It
+is the one of the three that could meet the goal, but the tree-stage skew
+rose by 9.4 ps (60.7 ps) on a clock that already misses its target, and the
+router's handling of kept nets must first let its rounds finish.
+
+None of the three is in release 1.3, whose flow keeps the defaults.
+
+7. CI
+=====
+
+The CI dry run of commit 8319888 (the flow switches of section 6 on
+release 1.3's commit): ``.ci/run`` with an empty HOME on a clean clone
+passed 17 of 17 steps in 8 min 28 s. CI_LAST

@@ -44,6 +44,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 023  release 1.2, one run, all four      sign-off       +43.5     0         +1.8       0         0    4,316
 024  galeras_part with spare cells       flow final     +46.3     0         +5.1       n/a       n/a  n/a
 025  galeras with spares, hold ECO fix   sign-off       +54.1     0         +2.3       0         0    4,380
+026  release 1.3, one run, all five      sign-off       +54.1     0         +2.3       0         0    4,380
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -81,3 +82,4 @@ The records below give the tool lines, the cause and the fix of each run.
    023-release
    024-spare-cells
    025-spares-top-metal
+   026-release
