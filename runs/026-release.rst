@@ -8,7 +8,9 @@ Run 026: release 1.3, one run of all three revisions
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` of commit d5e11af ran
 once, uninterrupted, on a clean clone with an empty build folder and no
-other job on the machine: 2 h 31 min (``Elapsed 2:30:55`` from
+other heavy job on the machine (in its first 20 minutes, while it built the
+partition, three timing and hold-buffer reads of earlier databases ran
+beside it at one or two threads, for section 6): 2 h 31 min (``Elapsed 2:30:55`` from
 ``/usr/bin/time -v``). It built both levels of the base, the ECO partition
 and the ECO top, the metal-only top, ran the five sign-off runs with
 ``--release`` and then ``make checks``. ``make`` exits 2 because
@@ -300,4 +302,6 @@ None of the three is in release 1.3, whose flow keeps the defaults.
 
 The CI dry run of commit 8319888 (the flow switches of section 6 on
 release 1.3's commit): ``.ci/run`` with an empty HOME on a clean clone
-passed 17 of 17 steps in 8 min 28 s. CI_LAST
+passed 17 of 17 steps in 8 min 28 s, and that of commit a112802 (this
+record's first full version, documents only on 8319888) 17 of 17 in
+7 min 33 s.

@@ -13,8 +13,8 @@ store ports and a 32-bit AHB-Lite slave.
 
 Release 1.3 (spare cells and a metal-only ECO) is the current release. One
 uninterrupted `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of commit
-d5e11af, in an empty build folder on a clean clone with nothing else
-running (run 026, 2 h 31 min), built both levels of the base, the ECO
+d5e11af, in an empty build folder on a clean clone with no other heavy
+job running (run 026, 2 h 31 min), built both levels of the base, the ECO
 revision and the metal-only top and gave `SIGNOFF PASS galeras_part` (29
 checks), `SIGNOFF PASS galeras` (30), `SIGNOFF PASS galeras_part_eco` (30),
 `SIGNOFF PASS galeras_eco` (30) and `SIGNOFF PASS galeras_metal` (31), each
