@@ -61,7 +61,6 @@ module config_cdc (
   logic                   reset_seen;
   logic                   fresh_seen;
   logic                   ack;
-  logic                   taken;
   logic                   fresh;
   logic                   send;
   logic                   cancel;
@@ -142,19 +141,20 @@ module config_cdc (
         end
       end
 
+      // Whether the core took the start with the copy is read from the
+      // synchronized running flag alone, which is trusted only after the
+      // return to zero, by when its synchronizer has caught up with the copy
+      // that set it. A start that the core dropped (the first copy after a
+      // core reset) never sets the flag, and a core reset clears it, so both
+      // clear busy there.
       if (request & ack_seen) begin
         request <= 1'b0;
         if (flight_start) begin
           flight_start <= 1'b0;
-          if (taken)
-            wait_return <= 1'b1;
-          else
-            busy <= 1'b0;
+          wait_return  <= 1'b1;
         end
       end
 
-      // The running flag is trusted only after the return to zero, by when
-      // its synchronizer has caught up with the copy that set it.
       if (wait_return & ~ack_seen) begin
         wait_return  <= 1'b0;
         wait_running <= 1'b1;
@@ -212,7 +212,6 @@ module config_cdc (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack          <= 1'b0;
-      taken        <= 1'b0;
       copy_start   <= 1'b0;
       config_valid <= 1'b0;
       fresh        <= 1'b0;
@@ -222,11 +221,9 @@ module config_cdc (
       copy_start <= copy & shadow_start & config_valid;
       if (copy) begin
         ack          <= 1'b1;
-        taken        <= shadow_start & config_valid;
         config_valid <= 1'b1;
       end else if (ack & ~request_seen) begin
-        ack   <= 1'b0;
-        taken <= 1'b0;
+        ack <= 1'b0;
       end
     end
   end

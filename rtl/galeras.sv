@@ -263,6 +263,7 @@ module galeras
     .ld_last          (ld_last),
     .tile_claim       (tile_claim),
     .claim_set        (kernel_set),
+    .claim_set_known  (config_valid),
     .kernel_busy_next (kernel_busy_next),
     .tile_write       (load_tile_write),
     .kernel_write     (load_kernel_write),

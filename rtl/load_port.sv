@@ -15,6 +15,7 @@ module load_port (
 
   input  logic         tile_claim,
   input  logic         claim_set,
+  input  logic         claim_set_known,
   input  logic         kernel_busy_next,
 
   output logic         tile_write,
@@ -30,13 +31,14 @@ module load_port (
   // Ready is a flop, so it is decided one cycle ahead: the destination of a
   // new burst is looked at while its first beat waits, and the cycle after a
   // last beat is always a wait cycle. Kernel beats also wait in any cycle
-  // that the weight feed has claimed for a read.
+  // that the weight feed has claimed for a read. A claim whose kernel set is
+  // not known yet (no valid configuration copy) holds both sets.
   function automatic logic allowed(input logic [2:0] select, input logic claim, input logic set,
-                                   input logic kernel_busy);
+                                   input logic set_known, input logic kernel_busy);
     if (select[2:1] == 2'b11)
       allowed = 1'b1;
     else if (select[2])
-      allowed = ~(claim & (select[0] == set)) & ~kernel_busy;
+      allowed = ~(claim & (~set_known | (select[0] == set))) & ~kernel_busy;
     else
       allowed = ~claim;
   endfunction
@@ -78,7 +80,7 @@ module load_port (
       ld_ready <= 1'b0;
     else
       ld_ready <= ~(accept & ld_last) & (in_burst_next | ld_valid) &
-                  allowed(select, tile_claim, claim_set, kernel_busy_next);
+                  allowed(select, tile_claim, claim_set, claim_set_known, kernel_busy_next);
   end
 
   // --------------------------------------------------------------------------

@@ -89,10 +89,12 @@ module tile_sequencer
 
   // A tile is taken one cycle after its claim went up. By then the load port
   // has stopped taking beats for the tile's memories, and the last one taken
-  // is written before the first read.
+  // is written before the first read. A pin request claims them at once, also
+  // while it waits for the configuration copy that follows a core reset; the
+  // load port then holds both kernel sets, as the tile's set is not known yet.
   assign idle        = state == IDLE;
   assign pin_request = start_sampled & armed;
-  assign claim       = ~idle | committed | (pin_request & config_valid);
+  assign claim       = ~idle | committed | pin_request;
   assign take_ahb    = idle & committed & claim_held;
   assign take_pin    = idle & ~committed & pin_request & config_valid & claim_held;
   assign copy_allow  = idle & ~committed & ~(pin_request & config_valid);
@@ -100,24 +102,29 @@ module tile_sequencer
   assign finish      = (state == STORE) & tile_stored;
 
   // A held request is taken once per done: after done the pin has to be seen
-  // low before it arms again.
+  // low before it arms again. The pin is sampled at every edge, in reset or
+  // not, and armed has no reset, so a done given before a core reset still
+  // holds off a start that stays high through the reset, while a request cut
+  // by the reset before its done is taken again. armed is set by the first
+  // low sample of start, which at power-up comes during the reset.
+  always_ff @(posedge clk) begin
+    start_sampled <= start;
+    if (rst_n & finish & pin_tile)
+      armed <= 1'b0;
+    else if (!start_sampled)
+      armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_sampled <= 1'b0;
-      armed         <= 1'b1;
       committed     <= 1'b0;
       ahb_running   <= 1'b0;
       pin_tile      <= 1'b0;
       claim_held    <= 1'b0;
       done          <= 1'b0;
     end else begin
-      start_sampled <= start;
       claim_held    <= claim;
       done          <= finish & pin_tile;
-      if (finish & pin_tile)
-        armed <= 1'b0;
-      else if (!start_sampled)
-        armed <= 1'b1;
       if (copy_start)
         committed <= 1'b1;
       else if (take_ahb)

@@ -118,11 +118,6 @@ scheme = "qualified"
 from   = ["u_config_cdc.shadow", "u_config_cdc.shadow_start"]
 reason = "configuration word held in the hclk domain between handshakes and copied by the core only after the synchronized request"
 
-[[crossing]]
-scheme = "qualified"
-from   = ["u_config_cdc.taken"]
-reason = "start-taken flag, set with the acknowledge and held while it is high, read by the fabric side only when the synchronized acknowledge is seen"
-
 # ------------------------------------------------------------------------------
 # AHB-Lite signals that the slave does not decode
 # ------------------------------------------------------------------------------

@@ -115,11 +115,6 @@ scheme = "qualified"
 from   = ["spare_g04_flop"]
 reason = "RELU bit of the configuration shadow (u_config_cdc.metal_shadow_relu_n on spare flop spare_g04_flop, hclk), held between handshakes like the rest of u_config_cdc.shadow and copied by the core only under the load that follows the synchronized request"
 
-[[crossing]]
-scheme = "qualified"
-from   = ["u_config_cdc.taken"]
-reason = "start-taken flag, set with the acknowledge and held while it is high, read by the fabric side only when the synchronized acknowledge is seen"
-
 # ------------------------------------------------------------------------------
 # AHB-Lite signals that the slave does not decode
 # ------------------------------------------------------------------------------
