@@ -59,8 +59,10 @@ reason = "the RTL ties scan_out to 0, and the chains are stitched by location af
 # ------------------------------------------------------------------------------
 [[allow]]
 what   = "unread_input"
-names  = ["seq_pass*", "seq_row[5]", "seq_row[11]"]
-reason = "the sequencer sends each slot's whole pass index and 6-bit input row to every partition, which needs only the pass index's lowest bit (the parity that selects the accumulator half) and the row's low 5 bits (the output row, 0 to 31), so the other bits are left unread"
+names  = ["seq_pass[1]", "seq_pass[2]", "seq_pass[3]", "seq_pass[4]", "seq_pass[5]",
+          "seq_pass[7]", "seq_pass[8]", "seq_pass[9]", "seq_pass[10]", "seq_pass[11]",
+          "seq_row[5]", "seq_row[11]"]
+reason = "the sequencer sends each slot's whole pass number and 6-bit pass row to every partition, which reads only the lowest bit of each pass number (seq_pass[0] and seq_pass[6], the parity that selects the weight set) and the row's low 5 bits (the output row, 0 to 31), so bits 5 to 1 and 11 to 7 of seq_pass and bit 5 of each row are unread"
 
 # ------------------------------------------------------------------------------
 # Port budgets

@@ -79,8 +79,9 @@ reason = "the RTL ties scan_out to 0, and the chains are stitched by location af
 # ------------------------------------------------------------------------------
 [[allow]]
 what   = "unread_input"
-names  = ["seq_pass*", "seq_row[5]", "seq_row[11]"]
-reason = "the sequencer sends each slot's whole pass index and 6-bit input row to every partition, which needs only the lowest bit of each pass index (the parity that selects the weight set), whether slot 0 carries pass 0 (all six bits of slot 0 are read for that), and the row's low 5 bits (the output row, 0 to 31), so the upper bits of slot 1 and bit 5 of each row are left unread"
+names  = ["seq_pass[7]", "seq_pass[8]", "seq_pass[9]", "seq_pass[10]", "seq_pass[11]",
+          "seq_row[5]", "seq_row[11]"]
+reason = "the sequencer sends each slot's whole pass number and 6-bit pass row to every partition, which reads all six bits of slot 0's pass number (seq_pass[5:0], whether slot 0 carries pass 0, and its parity), the lowest bit of slot 1's (seq_pass[6], the parity that selects the weight set) and the row's low 5 bits (the output row, 0 to 31), so seq_pass[11:7] and bit 5 of each row are unread"
 
 # ------------------------------------------------------------------------------
 # Mutants
