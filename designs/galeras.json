@@ -74,10 +74,7 @@
       "+test=ownership",
       "+test=core_reset",
       "+test=start_reset",
-      "+test=ahb_reset",
-      "+test=claim_reset",
-      "+test=done_reset",
-      "+test=busy_reset"
+      "+test=ahb_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -94,7 +94,9 @@ below.
        for ``done`` forever.
      - ``start`` is a request held until ``done`` and taken when the core is
        idle and out of reset.
-     - Bench run ``start_reset``.
+     - Bench run ``start_reset`` (also a request held through a core reset
+       that cut its tile, with a burst into the tile's memories shown at the
+       release).
    * - R8
      - Minor
      - Software writes the AHB start and polls status in the next transfer.
@@ -163,7 +165,8 @@ below.
      - ``done`` is given only for pin-started tiles, and BUSY is cleared only by
        AHB-started ones. A request is ignored after ``done`` until it is seen
        low, and a pin request waiting with an AHB start is taken first.
-     - Bench runs ``ownership`` and ``back_to_back``.
+     - Bench runs ``ownership``, ``back_to_back`` and ``start_reset``
+       (``start`` held past ``done`` over a core reset).
    * - S2
      - Serious
      - ``rst_n`` alone pulsed during an AHB tile. BUSY stays 1, and the core's
@@ -174,7 +177,8 @@ below.
        ends of the handshakes. The whole register set is sent again after the
        reset, and no start is taken until it has arrived. A fabric reset alone
        also triggers a full copy.
-     - Bench runs ``core_reset`` and ``ahb_reset``.
+     - Bench runs ``core_reset`` (also a core reset at 24 instants after
+       CTRL.START) and ``ahb_reset``, and the sign-off crossings check.
    * - S3
      - Serious
      - The top SRAMs were rotated by 90 degrees to lie flat in a 74 um spine,

@@ -148,6 +148,8 @@ written to its memory at edge E + 1.
 * During a core reset, ``ld_ready`` is 0.
 * Once a tile has been requested (section 5), beats into a tile buffer or into
   the kernel set selected by that tile wait until the tile has completed.
+  While a request waits for its configuration copy after a core reset, beats
+  into both kernel sets wait, because the set of the tile is not known yet.
 * Beats into the other kernel set are accepted during a tile, but wait in every
   cycle in which the weight feed reads the kernel stores, four cycles a pass.
 
@@ -192,6 +194,14 @@ following hold:
 * the core holds a valid configuration copy
 * ``start`` has been sampled low at least once since the last ``done`` that the
   core gave
+
+The core samples ``start`` at every edge, also during a core reset, and a
+``done`` given before a core reset still counts. A request kept high through a
+reset that follows its ``done`` is therefore not taken again, while a request
+whose tile the reset cut before ``done`` is taken after the reset. At power-up
+no ``done`` has been given, and the first request is taken once ``start`` has
+been sampled low at one edge, so the NPU holds ``start`` low for at least one
+cycle of the power-up reset.
 
 With the core idle, the tile is taken two edges after the edge at which
 ``start`` is first sampled high. ``done`` is high for exactly one cycle at the
@@ -333,8 +343,9 @@ load port              ``ld_ready`` 0, the burst in progress is   not affected
                        abandoned, and a beat taken in the cycle
                        before the reset asserts may be lost
 store port             ``st_valid`` and ``st_last`` 0             not affected
-``start`` and          no request taken, ``done`` 0               not affected
-``done``
+``start`` and          no request taken, ``done`` 0. A ``done``   not affected
+``done``               given before the reset still counts
+                       (section 5)
 core configuration     invalid until a copy of the whole          copied again from the reset values once
 copy                   register set, sent after the reset with    the core is idle
                        every write made during it, has arrived
@@ -383,7 +394,11 @@ start request during a core reset       held, and taken after the reset once a c
                                         has arrived
 pin request and AHB start both waiting  the pin request is taken first, unless the idle core had
                                         already taken the copy with the AHB start
-``start`` still high after ``done``     ignored until ``start`` has been sampled low
+``start`` still high after ``done``     ignored until ``start`` has been sampled low, also across a
+                                        core reset
+load into a kernel set while a pin      waits in both kernel sets until the tile has completed
+request waits for its configuration
+copy after a core reset
 CTRL.START written while BUSY is 1      starts nothing
 configuration written while a tile is   used from the next start
 running

@@ -471,7 +471,10 @@ After a core reset the core takes no copy until it has seen the request low.
 The ``hclk`` side withdraws a request raised before or during that reset and
 sends the registers again as they stand, so every write made during the reset
 reaches the core before a start is taken. A start in a withdrawn copy is dropped
-and clears STATUS.BUSY. After a fabric reset the first copy waits three more
+and clears STATUS.BUSY. The ``hclk`` side learns whether the core took a start
+only from the synchronized running flag, read after the acknowledge has
+returned to zero. A dropped start never sets the flag and a core reset clears
+it, so both clear STATUS.BUSY. After a fabric reset the first copy waits three more
 ``hclk`` cycles, so that a copy cut by the reset has its acknowledge back first.
 The handshake assumes that ``clk`` is at least as fast as ``hclk``.
 
@@ -1276,18 +1279,25 @@ config_race     16 single-register writes from 4 ns before to 22 ns         R5
 ownership       pin request during an AHB tile, AHB start during a pin      S1
                 tile, a waiting pin request blocking a copy, START
                 while BUSY, a request held through a core reset
-core_reset      core reset alone during an AHB tile, mid-clear followed     R6, S2
-                by a width-1 tile, with a beat waiting on ``st_ready``
-                and mid-burst, with a start and a load beat in the first
-                cycle after release
-start_reset     a request raised during a core reset, in the first          R7
-                cycle after release, and together with the reset
+core_reset      core reset alone 0 to 24 ns after CTRL.START with the       R6, S2
+                core idle (BUSY falls each time), during an AHB tile,
+                mid-clear followed by a width-1 tile, with a beat
+                waiting on ``st_ready`` and mid-burst, with a start and
+                a load beat in the first cycle after release
+start_reset     a request raised during a core reset, in the first          R7, S1
+                cycle after release, and together with the reset. A
+                request held through a reset 3 to 300 cycles into its
+                tile with a burst into a tile buffer or the tile's
+                kernel set shown at or before the release (no beat
+                moves before the tile completes, which equals its
+                record). ``start`` held 600 cycles past ``done`` over a
+                core reset 0 to 6 edges after it (no tile is taken)
 ahb_reset       fabric reset alone during a tile and during reads, a        S2, S4
                 write in the first cycle after ``hresetn`` rises, reset
                 values copied after the running tile
 ==============  ==========================================================  ========
 
-On the current RTL all twelve runs pass in about 1.1 s of simulation, and the
+On the current RTL all twelve runs pass, 174,618 core cycles in all, and the
 workload run prints ``FIGURE tile31_cycles 34076``. In the ``config_race`` run
 eight tiles used the old set and eight the new one.
 
@@ -1431,7 +1441,8 @@ start is.
 10. RTL freeze
 ==============
 
-The RTL is frozen at commit 5ec69cf, the last commit that changed ``rtl/``.
+The RTL was frozen at commit 5ec69cf. The changes made since are listed at the
+end of this section.
 The first full pass through routing, GDS and the sign-off runs of both levels
 (run records 008 and 009) called for no RTL change: the partition met setup
 at SS and hold at FF after routing, and the misses that remain are in the
@@ -1469,6 +1480,18 @@ first clock edge that    qualified by ``rst_n`` alone, which a register
 sees the reset           drives, so from a random or all-ones start they
                          judged state that no reset had reached. No logic
                          changes (record 011).
+Top: a pin request       Three faults of the top around a core reset. Beats
+claims the tile's        moved into a held request's memories until its
+memories at once, and    configuration copy arrived, a ``start`` held past
+both kernel sets while   ``done`` over a core reset ran the tile again, and
+no copy is valid.        the start-taken flag of the configuration crossing
+``start`` is sampled     was read by two ``hclk`` registers, which a core
+and ``armed`` kept       reset could leave with BUSY stuck at 1. The first
+through a core reset.    two fail bench run ``start_reset`` on the RTL before
+The start-taken flag     the change, the third fails the crossings check
+is removed               without its allowance. The partition RTL is
+                         unchanged, and the top is laid out again (record
+                         027).
 =======================  ====================================================
 
 The ECO revision (section 3.5) leaves ``rtl/`` and the testbench as frozen, so

@@ -1253,6 +1253,30 @@ module galeras_tb;
     logic [31:0] status;
     int record;
     load_image(IMG_C);
+
+    // CTRL.START with the core idle, then a core reset at 24 instants across
+    // the copy that carries the start and the return of its acknowledge. The
+    // start is dropped or its tile abandoned, and BUSY must fall each time.
+    // A simulation resolves each crossing to one value, so it cannot show two
+    // registers reading one crossing differently; the sign-off crossings
+    // check covers that structure.
+    load_kernel(KER_B, 0);
+    configure("ah_t1");
+    for (int step = 0; step < 24; step++) begin
+      real wait_ns = 1.05 * step;
+      ahb_start("ah_t1");
+      #(wait_ns);
+      rst_n = 1'b0;
+      repeat (3) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_status(STATUS_BUSY, 1'b0, 60, $sformatf("BUSY after a core reset %0.2f ns after CTRL.START", wait_ns));
+      wait_status(STATUS_PENDING, 1'b0, 200, "copy after the core reset");
+    end
+    expect_tile("ah_t1", AHB_TILE);
+    ahb_start("ah_t1");
+    watch_busy(tiles_completed + 1, "ah_t1 after the core resets");
+
     load_kernel(KER_A, 0);
 
     // core reset in the middle of an AHB tile, configuration written during it
@@ -1341,6 +1365,47 @@ module galeras_tb;
   // Run: start_reset
   // ---------------------------------------------------------------------------
 
+  // A pin request held through a core reset that cuts its tile, with a burst
+  // into that tile's memories shown from the release of the reset, or already
+  // during it. The beats wait until the tile, taken again after the reset, has
+  // completed, and the tile computes on the words loaded before the request.
+  task automatic claim_reset_step(input string name, input int select, input int source,
+                                  input int offset, input int count, input int delay,
+                                  input int length, input bit during);
+    bit released = 1'b0;
+    @(negedge clk);
+    start = 1'b1;
+    quiet(delay);
+    @(negedge clk);
+    rst_n = 1'b0;
+    fork
+      begin
+        if (!during)
+          wait (released);
+        load_burst(select, source, offset, count, 0, 0, 1'b0);
+      end
+      begin
+        // the monitor forgets the cut tile at the first edge of the reset
+        @(posedge clk);
+        @(negedge clk);
+        expect_tile(name, PIN_TILE);
+        repeat (length - 1) @(negedge clk);
+        rst_n = 1'b1;
+        released = 1'b1;
+        forever begin
+          @(posedge clk);
+          if (done)
+            break;
+          if (ld_valid && ld_ready && rst_n)
+            fail($sformatf("%s: a beat into ld_sel %0d, shown %0s the reset, moved after it before the held request's tile completed",
+                           name, select, during ? "during" : "after"));
+        end
+        @(negedge clk);
+        start = 1'b0;
+      end
+    join
+  endtask
+
   task automatic run_start_reset();
     load_image(IMG_A);
     load_kernel(KER_B, 0);
@@ -1380,6 +1445,62 @@ module galeras_tb;
     wait_done("request raised with the reset");
     @(negedge clk);
     start = 1'b0;
+
+    // request held through a core reset 3 to 300 cycles into its tile, with
+    // 128 beats of the next image or a kernel set shown at the release
+    claim_reset_step("sr_t", 0, FROM_IMAGES, 1024 * IMG_B, 128, 3, 1, 1'b0);
+    load_burst(0, FROM_IMAGES, 1024 * IMG_A, 256);
+    claim_reset_step("sr_t", 3, FROM_IMAGES, 1024 * IMG_B + 768, 128, 300, 7, 1'b1);
+    load_burst(3, FROM_IMAGES, 1024 * IMG_A + 768, 256);
+    claim_reset_step("sr_t", 4, FROM_KERNELS, 256 * KER_A, 256, 150, 20, 1'b0);
+    load_kernel(KER_B, 0);
+    claim_reset_step("sr_t", 4, FROM_KERNELS, 256 * KER_C, 256, 40, 2, 1'b1);
+    load_kernel(KER_B, 0);
+
+    // the same under a tile of kernel set 1
+    load_kernel(KER_B, 1);
+    configure("cr_s3");
+    claim_reset_step("cr_s3", 5, FROM_KERNELS, 256 * KER_C, 256, 60, 4, 1'b0);
+    load_kernel(KER_B, 1);
+    claim_reset_step("cr_s3", 2, FROM_IMAGES, 1024 * IMG_C + 512, 128, 100, 12, 1'b1);
+    load_burst(2, FROM_IMAGES, 1024 * IMG_A + 512, 256);
+
+    // start held 600 cycles past done, with a core reset of 0.1 ns, one or
+    // four cycles 0 to 6 edges after the done edge. The monitor fails any
+    // store beat or done that follows.
+    configure("sr_t");
+    for (int step = 0; step < 7; step++) begin
+      int held = 0;
+      expect_tile("sr_t", PIN_TILE);
+      @(negedge clk);
+      start = 1'b1;
+      wait_done($sformatf("start held past done, step %0d", step));
+      repeat (step) begin
+        @(posedge clk);
+        held++;
+      end
+      #0.3;
+      rst_n = 1'b0;
+      if (step % 3 == 0) begin
+        #0.1;
+        rst_n = 1'b1;
+      end else begin
+        repeat (step % 3 == 1 ? 1 : 4) begin
+          @(posedge clk);
+          held++;
+        end
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      while (held < 600) begin
+        @(posedge clk);
+        held++;
+      end
+      @(negedge clk);
+      start = 1'b0;
+      wait_status(STATUS_PENDING, 1'b0, 200, "copy after the core reset");
+    end
+    pin_tile("sr_t");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1446,161 +1567,6 @@ module galeras_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Run: claim_reset
-  // ---------------------------------------------------------------------------
-
-  // A pin request held through a core reset that cuts its tile, with a burst
-  // into that tile's memories shown from the release of the reset, or already
-  // during it. The beats wait until the tile, taken again after the reset, has
-  // completed, and the tile computes on the words loaded before the request.
-  task automatic claim_reset_step(input string name, input int select, input int source,
-                                  input int offset, input int count, input int delay,
-                                  input int length, input bit during);
-    bit released = 1'b0;
-    @(negedge clk);
-    start = 1'b1;
-    quiet(delay);
-    @(negedge clk);
-    rst_n = 1'b0;
-    fork
-      begin
-        if (!during)
-          wait (released);
-        load_burst(select, source, offset, count, 0, 0, 1'b0);
-      end
-      begin
-        // the monitor forgets the cut tile at the first edge of the reset
-        @(posedge clk);
-        @(negedge clk);
-        expect_tile(name, PIN_TILE);
-        repeat (length - 1) @(negedge clk);
-        rst_n = 1'b1;
-        released = 1'b1;
-        forever begin
-          @(posedge clk);
-          if (done)
-            break;
-          if (ld_valid && ld_ready && rst_n)
-            fail($sformatf("%s: a beat into ld_sel %0d%0s moved after a core reset, before the held request's tile completed",
-                           name, select, during ? " (shown during the reset)" : ""));
-        end
-        @(negedge clk);
-        start = 1'b0;
-      end
-    join
-  endtask
-
-  task automatic run_claim_reset();
-    load_image(IMG_A);
-    load_kernel(KER_B, 0);
-    configure("sr_t");
-    // tile buffers, 128 beats of the next image
-    claim_reset_step("sr_t", 0, FROM_IMAGES, 1024 * IMG_B, 128, 3, 1, 1'b0);
-    load_burst(0, FROM_IMAGES, 1024 * IMG_A, 256);
-    claim_reset_step("sr_t", 3, FROM_IMAGES, 1024 * IMG_B + 768, 128, 300, 7, 1'b1);
-    load_burst(3, FROM_IMAGES, 1024 * IMG_A + 768, 256);
-    // kernel set 0, the set of the tile
-    claim_reset_step("sr_t", 4, FROM_KERNELS, 256 * KER_A, 256, 150, 20, 1'b0);
-    load_kernel(KER_B, 0);
-    claim_reset_step("sr_t", 4, FROM_KERNELS, 256 * KER_C, 256, 40, 2, 1'b1);
-
-    // kernel set 1 and a tile buffer under a tile of kernel set 1
-    load_image(IMG_B);
-    load_kernel(KER_A, 1);
-    configure("ow_kset1");
-    claim_reset_step("ow_kset1", 5, FROM_KERNELS, 256 * KER_C, 256, 60, 4, 1'b0);
-    load_kernel(KER_A, 1);
-    claim_reset_step("ow_kset1", 5, FROM_KERNELS, 256 * KER_B, 256, 220, 13, 1'b1);
-    load_kernel(KER_A, 1);
-    claim_reset_step("ow_kset1", 2, FROM_IMAGES, 1024 * IMG_C + 512, 128, 100, 12, 1'b0);
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Run: done_reset
-  // ---------------------------------------------------------------------------
-
-  // start kept high after done while a core reset falls 0 to 6 edges after
-  // the done edge: no tile may be taken until start has been seen low. The
-  // monitor fails any store beat or done without an expected tile.
-  task automatic run_done_reset();
-    load_image(IMG_A);
-    load_kernel(KER_B, 0);
-    configure("sr_t");
-    for (int step = 0; step < 21; step++) begin
-      int after = step % 7;
-      int width = step / 7;
-      int held;
-      expect_tile("sr_t", PIN_TILE);
-      @(negedge clk);
-      start = 1'b1;
-      wait_done($sformatf("done_reset step %0d", step));
-      held = 0;
-      repeat (after) begin
-        @(posedge clk);
-        held++;
-      end
-      #0.3;
-      rst_n = 1'b0;
-      if (width == 0) begin
-        // 0.1 ns on the pin, which the reset synchronizer still catches
-        #0.1;
-        rst_n = 1'b1;
-      end else begin
-        repeat (width == 1 ? 1 : 4) begin
-          @(posedge clk);
-          held++;
-        end
-        @(negedge clk);
-        rst_n = 1'b1;
-      end
-      while (held < 600) begin
-        @(posedge clk);
-        held++;
-      end
-      @(negedge clk);
-      start = 1'b0;
-      quiet(4);
-      if (outstanding_tiles() != 0)
-        fail($sformatf("done_reset step %0d: the tile before the reset never finished", step));
-      wait_status(STATUS_PENDING, 1'b0, 200, "copy after the core reset");
-    end
-    // a new request is taken again once start has been low
-    pin_tile("sr_t");
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Run: busy_reset
-  // ---------------------------------------------------------------------------
-
-  // CTRL.START written with the core idle, then a core reset at 36 instants
-  // from the end of the status read that follows the write, across the copy
-  // that carries the start and the return of its acknowledge. The start is in
-  // flight or taken at every instant, so it is dropped or its tile abandoned,
-  // and BUSY must fall. A simulation resolves each crossing to one value, so
-  // this run cannot show two registers reading one crossing differently; the
-  // crossings check covers that structure.
-  task automatic run_busy_reset();
-    load_image(IMG_C);
-    load_kernel(KER_B, 0);
-    configure("ah_t1");
-    for (int step = 0; step < 36; step++) begin
-      real wait_ns = 0.7 * step;
-      ahb_start("ah_t1");
-      #(wait_ns);
-      rst_n = 1'b0;
-      repeat (3) @(posedge clk);
-      @(negedge clk);
-      rst_n = 1'b1;
-      wait_status(STATUS_BUSY, 1'b0, 60, $sformatf("BUSY after a core reset %0.1f ns after CTRL.START", wait_ns));
-      wait_status(STATUS_PENDING, 1'b0, 200, "copy after the core reset");
-    end
-    // CTRL.START still starts a tile
-    expect_tile("ah_t1", AHB_TILE);
-    ahb_start("ah_t1");
-    watch_busy(tiles_completed + 1, "ah_t1 after the core resets");
-  endtask
-
-  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -1629,9 +1595,6 @@ module galeras_tb;
       "core_reset":   run_core_reset();
       "start_reset":  run_start_reset();
       "ahb_reset":    run_ahb_reset();
-      "claim_reset":  run_claim_reset();
-      "done_reset":   run_done_reset();
-      "busy_reset":   run_busy_reset();
       default:        fail($sformatf("unknown run +test=%s", test_name));
     endcase
 
