@@ -145,11 +145,15 @@ move one a cycle unless one of the waits below applies, and a beat that waits
 keeps its data on the port. No beat is refused. A beat taken at edge E is
 written to its memory at edge E + 1.
 
-* During a core reset, ``ld_ready`` is 0.
+* During a core reset, ``ld_ready`` is 0 (section 8 gives the first edge).
 * Once a tile has been requested (section 5), beats into a tile buffer or into
   the kernel set selected by that tile wait until the tile has completed.
-  While a request waits for its configuration copy after a core reset, beats
-  into both kernel sets wait, because the set of the tile is not known yet.
+  With ``start`` first sampled high at edge E, a beat can still move at E + 1,
+  and the tile computes on it. Beats wait from E + 2, and move again from the
+  third edge after the final store beat of the tile, unless another tile is
+  taken. While a request waits for its configuration copy after a core reset,
+  beats into both kernel sets wait, because the set of the tile is not known
+  yet.
 * Beats into the other kernel set are accepted during a tile, but wait in every
   cycle in which the weight feed reads the kernel stores, four cycles a pass.
 
@@ -157,7 +161,10 @@ A tile is taken one cycle after its request has stopped the beats into its
 memories, so every beat taken before that is written before the tile reads.
 Beats of a burst that has not ended when the tile is requested wait until the
 tile has completed, and the tile computes on the words loaded so far. The NPU
-must therefore close its loads before it raises a request.
+must therefore close its loads before it raises a request. For CTRL.START the
+tile counts as requested when the core takes the copy that carries it, which
+software cannot see, so the loads of an AHB tile are closed before CTRL.START
+is written.
 
 
 4. Store port
@@ -184,7 +191,9 @@ the tile by the cycles lost. ``st_valid`` is 0 during a core reset.
 
 A tile is requested by the ``start`` pin or by writing 1 to CTRL.START. Either
 request uses the configuration held in the core when it is taken, which is the
-complete register set as it stood after one AHB write (section 7).
+complete register set as it stood after one AHB write (section 7). For CTRL.START
+this is the set of the START write or of a later write, since the start travels
+in the next copy that leaves the ``hclk`` domain.
 
 ``start`` is a level request. The NPU raises it and holds it until it sees
 ``done``. The core samples it at every edge and takes it when all of the
@@ -212,10 +221,12 @@ the cycle after ``done`` is not taken again until it has been seen low.
 
 A write of 1 to CTRL.START sets STATUS.BUSY at the end of its data phase, so a
 status read in the next transfer already shows 1. The request travels to the
-core behind the configuration written before it, and is taken when the core is
-idle, out of reset and holds that configuration. STATUS.BUSY is cleared when
-that tile has completed, two or three ``hclk`` cycles after its final store beat
-has moved. A write of 1 to CTRL.START while STATUS.BUSY is 1 starts
+core in the next copy, which carries every write made until it leaves, and is
+taken with that copy when the core is idle and out of reset. When a copy is
+already waiting for a busy core at the START write, the next copy leaves only
+after it, so writes made meanwhile reach the AHB tile. STATUS.BUSY is cleared
+when that tile has completed, two or three ``hclk`` cycles after its final store
+beat has moved. A write of 1 to CTRL.START while STATUS.BUSY is 1 starts
 nothing, but the other bits of the same write still take effect.
 
 A pin request that is waiting blocks the copy of new configuration into the
@@ -248,8 +259,9 @@ both revisions.
 
 The slave holds the registers in the table below. An access takes one data
 phase with ``hreadyout`` high and an OKAY response, except the first access
-after a fabric reset (section 8). Offsets not listed read 0 and ignore writes,
-reserved bits read 0, and ``hrdata`` is 0 outside the data phase of a read.
+after a fabric reset (section 8). Offsets not listed read 0, reserved bits read
+0, and ``hrdata`` is 0 outside the data phase of a read. Writes to STATUS and to
+offsets not listed change nothing and start no copy.
 
 =======  ==============  ======  ===========  ==============================================
 Offset   Name            Access  Reset        Content
@@ -296,8 +308,11 @@ RELU exists only in the metal-only revision. In the base and ECO revisions bit
 
 STATUS.CORE_RESET follows the synchronized core reset through a two-flop
 synchronizer. STATUS.CONFIG_PENDING reads 1 from an accepted write until the
-core has taken its copy and the handshake has returned, and after a fabric reset
-until the reset values have been copied. Because the core takes copies only while
+core has taken its copy and the handshake has returned, after a fabric reset
+until the reset values have been copied, and after a core reset while the
+registers are copied again. That copy starts at most 2 ``hclk`` cycles after
+STATUS.CORE_RESET falls, or 3 when a synchronizer's first stage resolves late,
+and until then both bits can read 0. Because the core takes copies only while
 idle, it stays 1 during a tile after any write.
 
 A tile with K = 0 runs no pass. It still clears the banks (if enabled), drains
@@ -307,15 +322,19 @@ them and stores the requantized bias of each channel at every position.
 7. Configuration transfer
 =========================
 
-The core never reads the AHB registers directly. After every accepted write the
-whole register set is copied to the core by a handshake, and the core takes the
-copy only while it is idle and no pin request is waiting, so a tile always uses
-one complete set. A pending CTRL.START travels in the same copy as the writes
-before it and is therefore never taken with older configuration.
+The core never reads the AHB registers directly. After every accepted write to
+CTRL, SHAPE, BIASc or SCALEc the whole register set is copied to the core by a
+handshake, and the core takes the copy only while it is idle and no pin request
+is waiting, so a tile always uses one complete set. A pending CTRL.START travels
+in the same copy as the writes before it and is therefore never taken with older
+configuration.
 
-With the core idle, STATUS.CONFIG_PENDING falls about 6 to 8 ``hclk`` cycles
-after a write. Configuration written while a tile is running takes effect at the
-next start.
+With the core idle and no copy in flight, STATUS.CONFIG_PENDING falls at most 6
+``hclk`` cycles plus 6 ``clk`` cycles after the end of a write's data phase,
+wherever ``clk`` is at least as fast as ``hclk``. Each synchronizer stage that
+resolves late adds one cycle of its clock, up to 8 of each. At the rated clocks
+this is 6 to 8 ``hclk`` cycles. Configuration written while a tile is running
+takes effect at the next start.
 If configuration is written just before a pin request, the tile uses either the
 old or the new set, never a mix. Software that must have the new set in a pin
 tile waits for STATUS.CONFIG_PENDING to read 0 before the NPU raises ``start``.
@@ -359,11 +378,14 @@ AHB start              running, or in a copy in flight: dropped   cleared with B
 
 No port accepts a transfer while the logic behind it is in reset. During a core
 reset ``ld_ready``, ``st_valid`` and ``done`` are 0 and no start is taken. The
-AHB slave is in the ``hclk`` domain and keeps working, so an access during a
-core reset completes normally, STATUS.CORE_RESET reads 1, and written values
-reach the core after the reset. During a fabric reset no transfer is performed,
-and an access whose data phase is under way when ``hresetn`` is asserted is
-abandoned.
+port flops have a synchronous reset, so they are 0 from the second ``clk`` edge
+after ``rst_n`` falls. A beat that moves at the first belongs to the abandoned
+burst or tile, and a load beat there may be lost, like one taken in the cycle
+before. The AHB slave is in the ``hclk`` domain and keeps working, so an access
+during a core reset completes normally, STATUS.CORE_RESET reads 1, and written
+values reach the core after the reset. During a fabric reset no transfer is
+performed, and an access whose data phase is under way when ``hresetn`` is
+asserted is abandoned.
 With the bus idle, as AHB-Lite requires during reset, ``hreadyout`` is 1 from the
 third ``hclk`` edge after ``hresetn`` is asserted.
 
@@ -371,7 +393,8 @@ An AHB access whose address phase falls in the first cycle after ``hresetn``
 rises is held in address-phase flops that have no reset. Its data phase is
 extended with ``hreadyout`` low until the synchronized reset has ended, which
 is one wait state, or two when the synchronizer's first stage resolves late.
-The access is then performed exactly once.
+An access in the second cycle has one wait state when the first stage resolves
+late, and none otherwise. Each is performed exactly once.
 
 
 9. Requests that meet
@@ -384,9 +407,9 @@ arrival, the table says which result each order gives.
 ======================================  ============================================================
 Case                                    Outcome
 ======================================  ============================================================
-load into a tile buffer, or the kernel  waits with ``ld_ready`` low from the cycle after the tile
-set of a tile, once the tile has been   is requested until it has completed
-requested
+load into a tile buffer, or the kernel  with ``start`` first sampled high at edge E, a beat can still
+set of a tile, once the tile has been   move at E + 1 and the tile computes on it. Beats wait from
+requested                               E + 2 until the third edge after the tile's final store beat
 load into the other kernel set during   accepted, one beat a cycle except in cycles of weight
 a tile                                  fetch, which has priority
 start request while a tile is running   held, and taken when the core is idle
@@ -404,13 +427,16 @@ configuration written while a tile is   used from the next start
 running
 configuration written just before a     the tile uses the old or the new register set wholly,
 pin request                             never a mix
+configuration written after             the tile uses the set of the START write or a later one.
+CTRL.START, before that tile is taken   Software that writes the next tile's registers first waits
+                                        for STATUS.CONFIG_PENDING to read 0
 several writes while a copy is in       the set is copied again once the handshake has returned,
 flight                                  so the core can skip a set between writes but always
                                         ends with the last one
 AHB access during a core reset          completes normally, STATUS.CORE_RESET reads 1, and written
                                         values reach the core after the reset
-AHB access in the first cycle after     completed once, with ``hreadyout`` low in its data phase
-``hresetn`` rises                       until the synchronized reset has ended
+AHB access in the first or second       completed once, with ``hreadyout`` low in its data phase
+cycle after ``hresetn`` rises           until the synchronized reset has ended (section 8)
 two updates of one accumulator in       the later update adds to the sum of the earlier one, so
 flight                                  the result is as if they ran in sequence
 first update of an accumulator in a     ECO revision: the update writes its partial sum alone,

@@ -1084,7 +1084,9 @@ overlap, so the passes take 1,027 rows. The statement of work's figure of about
 32,000 cycles is the padded tap count, 32 x 32 taps for each of 32 x 32 outputs
 and four channels at 128 MACs a cycle, which is 32,768. In general a tile takes (H + 3) + (P - 1) H rows with overlap
 and P (H + 3) rows without, each of W cycles, and a drain of 16 H ceil(W/16)
-cycles. Narrow tiles can take longer, because a row cannot start before the
+cycles. Tiles of width 16 or more take at most this count plus 69 cycles for
+fill, pass changes and handshakes, and 128 more when the clear runs (record
+027). Narrower tiles can take longer, because a row cannot start before the
 pixel feed has fetched it.
 
 Eight requantizers, two a channel, would drain one word a cycle and save 512
