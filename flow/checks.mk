@@ -10,7 +10,7 @@ CHECK_TEST_STAGE ?= 3_place
 CHECK_TEST_ONLY  ?= scan,x,flat,targets
 CHECK_LOGS        = build/checks/logs
 
-.PHONY: checks check-scan check-x check-flat check-targets check-spares check-tests hold-trace clock-arrivals port-leaves-trial partition-branch-trial
+.PHONY: checks check-scan check-x check-flat check-targets check-spares check-tests check-revisions hold-trace clock-arrivals port-leaves-trial partition-branch-trial
 
 # ------------------------------------------------------------------------------
 # Commands
@@ -43,6 +43,33 @@ check_targets = set -o pipefail; $(OPENROAD_PYTHON) tools/check_targets.py --sta
     | grep -v "ORD-0039" | tee $(CHECK_LOGS)/targets.log
 
 # ------------------------------------------------------------------------------
+# Commands for the ECO and metal-only revisions
+# ------------------------------------------------------------------------------
+# The revisions exist only as routed databases, so their scan shift reads
+# final.odb whatever CHECK_STAGE is, and their flat timing the netlists and
+# parasitics of their own sign-off runs. Each tool takes the databases, chain
+# reports and sign-off folders of the revision from its own tables.
+# $(call revision_scan,REVISION,LEVEL)
+define revision_scan
+set -o pipefail; python3 tools/scan_shift.py --revision $(1) --level $(2) | tee $(CHECK_LOGS)/scan_$(1)_$(2).log
+endef
+
+# $(call revision_x,REVISION): the patched copy is brought up to date first
+# (make eco-rtl or make metal-rtl), so that the run never reads a stale copy.
+define revision_x
+set -o pipefail; if $(MAKE) --no-print-directory $(1)-rtl > $(CHECK_LOGS)/$(1)_rtl.log 2>&1; then \
+    python3 tools/reset_x_sim.py --revision $(1); \
+else \
+    echo "FAIL: X simulation, $(1) revision could not run: make $(1)-rtl failed (log $(CHECK_LOGS)/$(1)_rtl.log)"; \
+    false; \
+fi | tee $(CHECK_LOGS)/reset_x_$(1).log
+endef
+
+# $(call revision_flat,REVISION)
+revision_flat = set -o pipefail; python3 tools/flat_timing.py --revision $(1) --threads $(THREADS) \
+    | tee $(CHECK_LOGS)/flat_timing_$(1).log
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 check-scan:
@@ -64,6 +91,21 @@ check-targets:
 check-spares:
 	@mkdir -p $(CHECK_LOGS)
 	@$(spare_checks)
+
+# Every check of the ECO and metal-only revisions, with their verdicts
+REVISION_CHECK_NAMES = scan_eco_galeras_part scan_eco_galeras scan_metal_galeras reset_x_eco reset_x_metal \
+                       flat_timing_eco flat_timing_metal
+check-revisions:
+	@mkdir -p $(CHECK_LOGS)
+	@rm -f $(addprefix $(CHECK_LOGS)/,$(addsuffix .log,$(REVISION_CHECK_NAMES)))
+	-@$(call revision_scan,eco,galeras_part)
+	-@$(call revision_scan,eco,galeras)
+	-@$(call revision_scan,metal,galeras)
+	-@$(call revision_x,eco)
+	-@$(call revision_x,metal)
+	-@$(call revision_flat,eco)
+	-@$(call revision_flat,metal)
+	@$(call check_verdicts,$(REVISION_CHECK_NAMES))
 
 check-tests:
 	@mkdir -p $(CHECK_LOGS)
@@ -123,19 +165,32 @@ partition-branch-trial:
 
 # Every check runs even when an earlier one fails, and the verdict needs a
 # passing last line in each log.
-CHECK_NAMES = scan_galeras_part scan_galeras reset_x flat_timing targets spares
+CHECK_NAMES = scan_galeras_part scan_galeras scan_eco_galeras_part scan_eco_galeras scan_metal_galeras \
+              reset_x reset_x_eco reset_x_metal flat_timing flat_timing_eco flat_timing_metal targets spares
+
+# $(call check_verdicts,NAMES)
+define check_verdicts
+failed=0; for name in $(1); do \
+    verdict=$$(tail -n 1 $(CHECK_LOGS)/$$name.log 2>/dev/null); \
+    echo "$$name: $${verdict:-FAIL: no log}"; \
+    case "$$verdict" in "PASS: "*|"check_targets: PASS"*) ;; *) failed=1 ;; esac; \
+done; exit $$failed
+endef
 
 checks:
 	@mkdir -p $(CHECK_LOGS)
 	@rm -f $(addprefix $(CHECK_LOGS)/,$(addsuffix .log,$(CHECK_NAMES)))
 	-@$(call scan_shift,galeras_part)
 	-@$(call scan_shift,galeras)
+	-@$(call revision_scan,eco,galeras_part)
+	-@$(call revision_scan,eco,galeras)
+	-@$(call revision_scan,metal,galeras)
 	-@$(reset_x_sim)
+	-@$(call revision_x,eco)
+	-@$(call revision_x,metal)
 	-@$(flat_timing)
+	-@$(call revision_flat,eco)
+	-@$(call revision_flat,metal)
 	-@$(check_targets)
 	-@$(spare_checks)
-	@failed=0; for name in $(CHECK_NAMES); do \
-	    verdict=$$(tail -n 1 $(CHECK_LOGS)/$$name.log 2>/dev/null); \
-	    echo "$$name: $${verdict:-FAIL: no log}"; \
-	    case "$$verdict" in "PASS: "*|"check_targets: PASS"*) ;; *) failed=1 ;; esac; \
-	done; exit $$failed
+	@$(call check_verdicts,$(CHECK_NAMES))

@@ -177,6 +177,27 @@ def test_scan():
          r"^FAIL: chain 2[78]: ", chains=top_report, level="galeras",
          extra=["--part-netlist", good, "--part-report", report])
 
+    # ECO revision: the partition's chains hold the base's flops and 21 more
+    removed = [2] * 10 + [1, 0]
+    base_report = write("base_part_chains.txt", chain_report(
+        [length - count for length, count in zip(chain_lengths(12), removed)]))
+    short_report = write("base_part_chains_short.txt", chain_report(
+        [length - count for length, count in zip(chain_lengths(12), removed[:10] + [0, 0])]))
+    scan("ECO partition, 21 flops added", good, True, r"^PASS: scan shift at galeras_part, eco revision",
+         extra=["--revision", "eco", "--base-part-report", base_report])
+    scan("ECO partition, 20 flops added", good, False,
+         r"^FAIL: .* holds 72 flops, the base partition's 52 and 21 added give 73",
+         extra=["--revision", "eco", "--base-part-report", short_report])
+    scan("ECO partition, base report missing", good, False, r"could not run: no scan chain report .*no_such",
+         extra=["--revision", "eco", "--base-part-report", os.path.join(folder, "no_such.txt")])
+    scan("ECO top", top_good, True, r"^PASS: scan shift at galeras, eco revision", chains=top_report,
+         level="galeras", extra=["--revision", "eco", "--part-netlist", good, "--part-report", report,
+                                 "--base-part-report", base_report])
+    scan("ECO top, partition chains short of the added flops", top_good, False,
+         r"^FAIL: .* holds 72 flops, the base partition's 52 and 21 added give 73", chains=top_report,
+         level="galeras", extra=["--revision", "eco", "--part-netlist", good, "--part-report", report,
+                                 "--base-part-report", short_report])
+
 
 # ------------------------------------------------------------------------------
 # Four-state simulation
@@ -197,6 +218,32 @@ def test_x():
     expect("x missing file list", tool + ["--work", folder + "/missing", "--design", "designs/no_such.json"],
            False, r"could not run")
 
+    # Revisions. Each bench variant on the base RTL must fail: without the
+    # clear the base banks give X, and the base drops the RELU bit.
+    expect("x eco revision", tool + ["--work", folder + "/eco", "--revision", "eco"], True,
+           r"^PASS: .* \(2 tiles, eco revision\)")
+    expect("x metal revision", tool + ["--work", folder + "/metal", "--revision", "metal"], True,
+           r"^PASS: .* \(2 tiles, metal revision\)")
+    expect("x eco bench on the base RTL", tool + ["--work", folder + "/eco_base", "--revision", "eco",
+                                                  "--design", "designs/galeras.json"], False,
+           r"^XSIM ERROR .* partly X with")
+    expect("x metal bench on the base RTL", tool + ["--work", folder + "/metal_base", "--revision", "metal",
+                                                    "--design", "designs/galeras.json"], False,
+           r"^XSIM ERROR .*: beat \d+ is [0-9a-f]{32}, expected ")
+    expect("x revision not taken by the bench", tool + ["--work", folder + "/not_taken", "--revision", "eco",
+                                                        "--plusarg", "revision=base"], False,
+           r"^FAIL: .* the bench did not take \+revision=eco")
+    with open(os.path.join(ROOT, "designs/galeras_eco.json")) as text:
+        design = json.load(text)
+    design["files"] = [path.replace("build/eco/", folder + "/no_copy/") for path in design["files"]]
+    os.makedirs(os.path.join(ROOT, folder), exist_ok=True)
+    no_copy = os.path.join(folder, "no_copy.json")
+    with open(os.path.join(ROOT, no_copy), "w") as out:
+        json.dump(design, out)
+    expect("x eco revision without its patched copy", tool + ["--work", folder + "/no_copy", "--revision", "eco",
+                                                              "--design", no_copy], False,
+           r"^FAIL: X simulation, eco revision could not run: missing .*no_copy/rtl/")
+
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -207,6 +254,21 @@ def test_flat(stage):
     tool = [sys.executable, "tools/flat_timing.py", "--modes", "func", "--corners", "SS"]
     expect("flat good (placed, %s)" % stage, tool + ["--placed", stage, "--work", folder + "/good"], True,
            r"^PASS: flat timing")
+
+    # Revisions: each reads its own pair of sign-off folders
+    expect("flat eco revision without sign-off folders", tool + [
+        "--revision", "eco", "--signoff-root", folder + "/no_signoff", "--work", folder + "/eco"], False,
+        r"FLAT FAIL: missing file .*no_signoff/galeras_eco/layout/final\.v")
+    metal_root = os.path.join(folder, "metal_signoff")
+    os.makedirs(os.path.join(ROOT, metal_root, "galeras_metal/layout"), exist_ok=True)
+    with open(os.path.join(ROOT, metal_root, "galeras_metal/layout/final.v"), "w") as out:
+        out.write("module galeras;\nendmodule\n")
+    expect("flat metal revision takes the base partition", tool + [
+        "--revision", "metal", "--signoff-root", metal_root, "--work", folder + "/metal"], False,
+        r"FLAT FAIL: missing file .*metal_signoff/galeras_part/layout/final\.v")
+    expect("flat revision on placed netlists", tool + ["--revision", "metal", "--placed", stage,
+                                                       "--work", folder + "/metal_placed"], False,
+           r"^FAIL: flat timing, metal revision could not run: the revisions have sign-off netlists only")
 
     top = os.path.join(folder, "good/galeras_%s.v" % stage)
     part = os.path.join(folder, "good/galeras_part_%s.v" % stage)

@@ -13,6 +13,7 @@ module reset_x_tb;
   localparam int IMAGE_WORDS  = 4096;
   localparam int KERNEL_WORDS = 1024;
   localparam int RESULT_WORDS = 16384;
+  localparam int RELU_WORDS   = 12288;
 
   localparam logic [11:0] REG_CTRL   = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -26,6 +27,10 @@ module reset_x_tb;
   // Image B and kernel B, the inputs of the kn_ records
   localparam int IMAGE   = 1;
   localparam int KERNEL  = 1;
+
+  // Image Q and kernel Q, the inputs of the rl_ records
+  localparam int RELU_IMAGE  = 3;
+  localparam int RELU_KERNEL = 3;
 
   localparam int RESET_CYCLES    = 16;
   localparam int RESET_SETTLE    = 10;
@@ -128,10 +133,20 @@ module reset_x_tb;
   logic [127:0] kernel_mem [KERNEL_WORDS];
   logic [127:0] result_mem [RESULT_WORDS];
 
+  // +revision=eco reads the ECO revision's records, and +revision=metal adds
+  // the RELU records behind the base ones, as the revisions' testbenches do.
+  string revision = "base";
+
   initial begin
+    void'($value$plusargs("revision=%s", revision));
     $readmemh("tests/cases/images.hex", image_mem);
     $readmemh("tests/cases/kernels.hex", kernel_mem);
-    $readmemh("tests/cases/results.hex", result_mem);
+    if (revision == "eco")
+      $readmemh("tests/cases/eco/results.hex", result_mem);
+    else
+      $readmemh("tests/cases/results.hex", result_mem);
+    if (revision == "metal")
+      $readmemh("tests/cases/relu/results.hex", result_mem, RELU_WORDS);
   end
 
   function automatic logic [127:0] name_bits(input string name);
@@ -148,6 +163,8 @@ module reset_x_tb;
       if (result_mem[index] == key)
         return index;
       index += 4 + int'(result_mem[index + 1][31:0]);
+      if (revision == "metal" && result_mem[index] == '0 && index < RELU_WORDS)
+        index = RELU_WORDS;
     end
     return -1;
   endfunction
@@ -259,6 +276,7 @@ module reset_x_tb;
 
   bit x_data    = 1'b0;
   bit flip_data = 1'b0;
+  bit clear_off = 1'b0;
 
   task automatic load_burst(input int select, input bit from_kernels, input int offset, input int count);
     for (int n = 0; n < count; n++) begin
@@ -282,11 +300,14 @@ module reset_x_tb;
 
   // Only the rows and kernel words a tile needs are loaded. The rest of each
   // buffer stays X, so a masked lane that still reads it shows in st_data.
+  int tile_image  = IMAGE;
+  int tile_kernel = KERNEL;
+
   task automatic load_inputs(input int kernel_size, input int height);
     int rows = height + kernel_size - 1;
     for (int channel = 0; channel < 4; channel++)
-      load_burst(channel, 1'b0, 1024 * IMAGE + 256 * channel, 4 * rows);
-    load_burst(4, 1'b1, 256 * KERNEL, 8 * kernel_size);
+      load_burst(channel, 1'b0, 1024 * tile_image + 256 * channel, 4 * rows);
+    load_burst(4, 1'b1, 256 * tile_kernel, 8 * kernel_size);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -346,7 +367,7 @@ module reset_x_tb;
     end
     expected = int'(result_mem[record + 1][31:0]);
     load_inputs(kernel_size, height);
-    ahb_write(REG_CTRL, result_mem[record + 1][95:64] & ~32'h1);
+    ahb_write(REG_CTRL, result_mem[record + 1][95:64] & ~(clear_off ? 32'h3 : 32'h1));
     ahb_write(REG_SHAPE, result_mem[record + 1][63:32]);
     for (int channel = 0; channel < 4; channel++) begin
       ahb_write(REG_BIAS + 12'(4 * channel), result_mem[record + 2][32 * channel +: 32]);
@@ -390,7 +411,11 @@ module reset_x_tb;
   // +skip_reset leaves both resets inactive from time 0, +x_input=ld_data
   // loads X in place of the tile data, and +flip_pixel inverts one bit of the
   // first pixel of each tile buffer load. Each must make the run fail.
+  // +revision=eco writes every CTRL with CLEAR_ON_START 0, as the ECO
+  // revision's software does, so the first tile runs over banks that hold X
+  // since power-up. +revision=metal runs the second tile with CTRL.RELU set.
   string x_input = "";
+  string second_tile = "kn_k7";
 
   initial begin
     if ($test$plusargs("skip_reset")) begin
@@ -404,6 +429,19 @@ module reset_x_tb;
     flip_data = $test$plusargs("flip_pixel");
     if (flip_data)
       $display("XSIM bit 7 of the first pixel of each channel inverted (+flip_pixel)");
+
+    void'($value$plusargs("revision=%s", revision));
+    // Icarus cannot take a string as a case expression
+    if (revision == "eco") begin
+      clear_off = 1'b1;
+      $display("XSIM revision eco: CTRL.CLEAR_ON_START written 0, records of tests/cases/eco/results.hex");
+    end else if (revision == "metal") begin
+      second_tile = "rl_k7";
+      $display("XSIM revision metal: second tile rl_k7 with CTRL.RELU set, records of tests/cases/relu/results.hex");
+    end else if (revision != "base") begin
+      error($sformatf("unknown +revision=%s", revision));
+      finish_run();
+    end
 
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
@@ -424,7 +462,11 @@ module reset_x_tb;
     wait_status(STATUS_PENDING, "reset configuration copied");
 
     run_tile("kn_k13", 13, 16);
-    run_tile("kn_k7", 7, 32);
+    if (revision == "metal") begin
+      tile_image  = RELU_IMAGE;
+      tile_kernel = RELU_KERNEL;
+    end
+    run_tile(second_tile, 7, 32);
     repeat (20) @(posedge clk);
     finish_run();
   end

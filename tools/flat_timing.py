@@ -20,9 +20,17 @@ SCRIPT  = "tools/flat_timing.tcl"
 # drops this condition, so the flat sessions read copies without it.
 ICG_CONDITION = re.compile(r'(timing_type : combinational_\w+;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n')
 
+# Sign-off folders of the top and of the partition placed in it, by revision.
+# The metal-only top holds the base partition.
+SIGNOFF_LEVELS = {
+    "base":  ("galeras", "galeras_part"),
+    "eco":   ("galeras_eco", "galeras_part_eco"),
+    "metal": ("galeras_metal", "galeras_part"),
+}
 
-def signoff_path(level, *parts):
-    return os.path.join("build/signoff", level, *parts)
+
+def signoff_path(level, *parts, root="build/signoff"):
+    return os.path.join(root, level, *parts)
 
 
 def write_netlist(database, netlist, timeout):
@@ -58,26 +66,43 @@ def write_sequential_libraries(work, corners):
 
 def main():
     parser = argparse.ArgumentParser(description="Flat timing of galeras with its four partitions")
+    parser.add_argument("--revision", choices=sorted(SIGNOFF_LEVELS), default="base")
     parser.add_argument("--placed", metavar="STAGE",
-                        help="time netlists written from build/LEVEL/STAGE.odb, with ideal clocks and no parasitics")
-    parser.add_argument("--top-netlist", default=signoff_path("galeras", "layout/final.v"))
-    parser.add_argument("--part-netlist", default=signoff_path("galeras_part", "layout/final.v"))
-    parser.add_argument("--top-spef", default=signoff_path("galeras", "parasitics/{corner}.spef"))
-    parser.add_argument("--part-spef", default=signoff_path("galeras_part", "parasitics/{corner}.spef"))
+                        help="time netlists written from build/LEVEL/STAGE.odb, with ideal clocks and no parasitics "
+                             "(base revision only)")
+    parser.add_argument("--signoff-root", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--top-netlist", help="default the revision's sign-off netlist of the top")
+    parser.add_argument("--part-netlist", help="default the revision's sign-off netlist of the partition")
+    parser.add_argument("--top-spef", help="default the revision's sign-off parasitics of the top")
+    parser.add_argument("--part-spef", help="default the revision's sign-off parasitics of the partition")
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
-    parser.add_argument("--work", default="build/checks/flat")
+    parser.add_argument("--work", help="default build/checks/flat, or flat_REVISION for a revision")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
     arguments = parser.parse_args()
 
-    work = arguments.work
+    revision = arguments.revision
+    scope = "" if revision == "base" else ", %s revision" % revision
+    top_level, part_level = SIGNOFF_LEVELS[revision]
+    root = arguments.signoff_root
+    top_netlist = arguments.top_netlist or signoff_path(top_level, "layout/final.v", root=root)
+    part_netlist = arguments.part_netlist or signoff_path(part_level, "layout/final.v", root=root)
+    top_spef = arguments.top_spef or signoff_path(top_level, "parasitics/{corner}.spef", root=root)
+    part_spef = arguments.part_spef or signoff_path(part_level, "parasitics/{corner}.spef", root=root)
+    print("flat timing of the %s revision: top %s, partition %s" % (revision, top_level, part_level))
+    if arguments.placed and revision != "base":
+        print("FAIL: flat timing%s could not run: the revisions have sign-off netlists only, no placed "
+              "databases" % scope)
+        return 1
+
+    work = arguments.work or ("build/checks/flat" if revision == "base" else "build/checks/flat_" + revision)
     os.makedirs(os.path.join(ROOT, work), exist_ok=True)
     environment = dict(os.environ)
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    environment["FLAT_REVISION"] = revision
 
     # Netlists and parasitics
-    top_netlist, part_netlist = arguments.top_netlist, arguments.part_netlist
     if arguments.placed:
         top_netlist = os.path.join(work, "galeras_%s.v" % arguments.placed)
         part_netlist = os.path.join(work, "galeras_part_%s.v" % arguments.placed)
@@ -97,7 +122,7 @@ def main():
     try:
         environment["FLAT_SEQUENTIAL_DIR"] = write_sequential_libraries(work, arguments.corners.split(","))
     except (RuntimeError, OSError) as error:
-        print("FAIL: flat timing could not run: %s" % error)
+        print("FAIL: flat timing%s could not run: %s" % (scope, error))
         return 1
     environment["FLAT_TOP_NETLIST"] = top_netlist
     environment["FLAT_PART_NETLIST"] = part_netlist
@@ -109,8 +134,8 @@ def main():
         for corner in arguments.corners.split(","):
             environment["SIGNOFF_MODE"] = mode
             environment["FLAT_CORNER"] = corner
-            environment["FLAT_TOP_SPEF"] = arguments.top_spef.format(corner=corner)
-            environment["FLAT_PART_SPEF"] = arguments.part_spef.format(corner=corner)
+            environment["FLAT_TOP_SPEF"] = top_spef.format(corner=corner)
+            environment["FLAT_PART_SPEF"] = part_spef.format(corner=corner)
             log = os.path.join(work, "%s_%s.log" % (mode, corner))
             command = ["sta", "-threads", str(arguments.threads), "-no_init", "-no_splash", "-exit", SCRIPT]
             try:
@@ -144,9 +169,9 @@ def main():
     for failure in failures:
         print("FAIL: " + failure)
     if failures:
-        print("FAIL: flat timing, %d faults" % len(failures))
+        print("FAIL: flat timing%s, %d faults" % (scope, len(failures)))
         return 1
-    print("PASS: flat timing of galeras with its four partitions")
+    print("PASS: flat timing of galeras with its four partitions%s" % scope)
     return 0
 
 

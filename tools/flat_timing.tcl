@@ -28,6 +28,7 @@ set SIGNOFF_MODE [setting SIGNOFF_MODE]
 set top_netlist  [existing [setting FLAT_TOP_NETLIST]]
 set part_netlist [existing [setting FLAT_PART_NETLIST]]
 set parasitics   [setting FLAT_PARASITICS]
+set revision     [expr {[info exists ::env(FLAT_REVISION)] ? $::env(FLAT_REVISION) : "base"}]
 set partitions   {u_part0 u_part1 u_part2 u_part3}
 
 if {$corner ni {SS FF}} {
@@ -147,7 +148,7 @@ set bank_cells [get_lib_cells */sram2p_128x64_bm]
 set_timing_derate -early 0.90 -cell_delay $bank_cells
 set_timing_derate -late  1.10 -cell_delay $bank_cells
 
-puts "FLAT mode $SIGNOFF_MODE, corner $corner, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+puts "FLAT $revision revision, mode $SIGNOFF_MODE, corner $corner, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -19,6 +19,32 @@ TOP_CHAINS   = 58
 PARTITIONS   = ("u_part0", "u_part1", "u_part2", "u_part3")
 EXTRA_CYCLES = 300
 
+# Build folder of each level and revision, and the chain report it is held
+# to. The ECO top is a copy of the base top, and the metal-only ECO keeps
+# every cell and scan link of the base top (a spare flop that it takes keeps
+# driving the next scan input), so neither writes a chain report of its own
+# and both are held to the base top's. Their partitions are the ECO and the
+# base partition.
+BUILDS = {
+    "base":  {"galeras_part": "build/galeras_part", "galeras": "build/galeras"},
+    "eco":   {"galeras_part": "build/eco/galeras_part", "galeras": "build/eco/galeras"},
+    "metal": {"galeras_part": "build/galeras_part", "galeras": "build/metal/galeras"},
+}
+CHAIN_REPORTS = {
+    "base":  {"galeras_part": "build/galeras_part/reports/scan_chains.txt",
+              "galeras": "build/galeras/reports/scan_chains.txt"},
+    "eco":   {"galeras_part": "build/eco/galeras_part/reports/scan_chains.txt",
+              "galeras": "build/galeras/reports/scan_chains.txt"},
+    "metal": {"galeras_part": "build/galeras_part/reports/scan_chains.txt",
+              "galeras": "build/galeras/reports/scan_chains.txt"},
+}
+
+# The ECO partition's report is traced from its own layout after the ECO
+# placement, so its flop count is also held to the base partition's report
+# plus the first-update flags that the ECO adds.
+BASE_PART_REPORT = "build/galeras_part/reports/scan_chains.txt"
+ADDED_FLOPS      = {"eco": 21}
+
 # Both clocks shift at 10 ns, test controls high, resets inactive
 CLOCK_PORTS  = ("clk", "hclk")
 HIGH_PORTS   = ("scan_en", "test_mode", "rst_n", "hresetn")
@@ -313,19 +339,28 @@ def analyse(pattern, responses, expected, flop_total):
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a stitched netlist")
     parser.add_argument("--level", choices=LEVELS, required=True)
-    parser.add_argument("--database", help="database of the level (default build/LEVEL/final.odb)")
+    parser.add_argument("--revision", choices=sorted(BUILDS), default="base")
+    parser.add_argument("--database", help="database of the level (default final.odb of the revision's build folder)")
     parser.add_argument("--part-database", help="partition database, for the top")
     parser.add_argument("--netlist", help="netlist of the level, in place of writing one from the database")
     parser.add_argument("--part-netlist", help="partition netlist, for the top")
-    parser.add_argument("--report", help="the flow's chain report (default build/LEVEL/reports/scan_chains.txt)")
+    parser.add_argument("--report", help="the flow's chain report (default the revision's, see CHAIN_REPORTS)")
     parser.add_argument("--part-report", help="the partition's chain report, for the top")
-    parser.add_argument("--work", help="work folder (default build/checks/scan/LEVEL)")
+    parser.add_argument("--base-part-report", default=BASE_PART_REPORT,
+                        help="base partition's chain report, for a revision that adds flops")
+    parser.add_argument("--added-flops", type=int, help="flops that the revision adds to the partition's chains")
+    parser.add_argument("--work", help="work folder (default build/checks/scan/LEVEL, REVISION_LEVEL for a revision)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     arguments = parser.parse_args()
 
     level = arguments.level
-    work = os.path.abspath(arguments.work or os.path.join(ROOT, "build/checks/scan", level))
+    revision = arguments.revision
+    scope = "" if revision == "base" else ", %s revision" % revision
+    added_flops = arguments.added_flops if arguments.added_flops is not None else ADDED_FLOPS.get(revision)
+    default_work = level if revision == "base" else "%s_%s" % (revision, level)
+    work = os.path.abspath(arguments.work or os.path.join(ROOT, "build/checks/scan", default_work))
+    print("scan shift of the %s revision at %s" % (revision, level))
     try:
         if os.path.isdir(work):
             shutil.rmtree(work)
@@ -337,7 +372,7 @@ def main():
         levels.append((level, arguments.netlist, arguments.database))
         for name, netlist, database in levels:
             if netlist is None:
-                database = database or os.path.join(ROOT, "build", name, "final.odb")
+                database = database or os.path.join(ROOT, BUILDS[revision][name], "final.odb")
                 netlist = os.path.join(work, name + ".v")
                 write_netlist(database, netlist, work, arguments.timeout)
                 print("netlist %s from %s" % (os.path.relpath(netlist, ROOT), os.path.relpath(database, ROOT)))
@@ -345,9 +380,24 @@ def main():
                 raise CheckError("no netlist %s" % netlist)
             netlists.append(os.path.abspath(netlist))
 
-        report = arguments.report or os.path.join(ROOT, "build", level, "reports/scan_chains.txt")
-        part_report = arguments.part_report or os.path.join(ROOT, "build/galeras_part/reports/scan_chains.txt")
+        report = arguments.report or os.path.join(ROOT, CHAIN_REPORTS[revision][level])
+        part_report = arguments.part_report or os.path.join(ROOT, CHAIN_REPORTS[revision]["galeras_part"])
         expected = expected_chains(level, report, part_report)
+        print("chain report %s%s" % (os.path.relpath(report, ROOT), ", partition's %s" % os.path.relpath(
+            part_report, ROOT) if level == "galeras" else ""))
+
+        # Flops added to the partition's chains
+        count_problem = None
+        if added_flops is not None:
+            own_report = part_report if level == "galeras" else report
+            base_flops = sum(length for _, length in read_chain_report(arguments.base_part_report).values())
+            own_flops = sum(length for _, length in read_chain_report(own_report).values())
+            print("partition chains: %d flops in %s, %d in %s, %d added by the revision" % (
+                own_flops, os.path.relpath(own_report, ROOT), base_flops,
+                os.path.relpath(arguments.base_part_report, ROOT), added_flops))
+            if own_flops != base_flops + added_flops:
+                count_problem = "%s holds %d flops, the base partition's %d and %d added give %d" % (
+                    os.path.relpath(own_report, ROOT), own_flops, base_flops, added_flops, base_flops + added_flops)
 
         flop_total = scan_flop_count(netlists[-1])
         if level == "galeras":
@@ -391,10 +441,12 @@ def main():
         if len(responses) != cycles or any(len(word) != chains for word in responses):
             raise CheckError("the response has %d lines, expected %d of %d bits" % (len(responses), cycles, chains))
     except CheckError as error:
-        print("FAIL: scan shift at %s could not run: %s" % (level, error))
+        print("FAIL: scan shift at %s%s could not run: %s" % (level, scope, error))
         return 1
 
     rows, failures, measured_total = analyse(pattern, responses, expected, flop_total)
+    if count_problem:
+        failures.append(count_problem)
     if failures:
         for bit, count in sorted(port_connections(netlists[-1], "scan_out", len(expected)).items()):
             if count > 1:
@@ -407,9 +459,9 @@ def main():
     for failure in failures:
         print("FAIL: " + failure)
     if failures:
-        print("FAIL: scan shift at %s, %d faults" % (level, len(failures)))
+        print("FAIL: scan shift at %s%s, %d faults" % (level, scope, len(failures)))
         return 1
-    print("PASS: scan shift at %s" % level)
+    print("PASS: scan shift at %s%s" % (level, scope))
     return 0
 
 
