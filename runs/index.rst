@@ -45,6 +45,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 024  galeras_part with spare cells       flow final     +46.3     0         +5.1       n/a       n/a  n/a
 025  galeras with spares, hold ECO fix   sign-off       +54.1     0         +2.3       0         0    4,380
 026  release 1.3, one run, all five      sign-off       +54.1     0         +2.3       0         0    4,380
+027  galeras, core-reset repairs         sign-off runs  +18.4     0         +2.7       0         0    4,346
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
@@ -83,3 +84,4 @@ The records below give the tool lines, the cause and the fix of each run.
    024-spare-cells
    025-spares-top-metal
    026-release
+   027-core-reset-repairs

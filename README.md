@@ -61,14 +61,44 @@ Changes since release 1.2 (run 023, commit 3c338fc):
   placed in the base partition with spares;
 - `make signoff` passes `SIGNOFF_FLAGS` to each sign-off run.
 
-Main after release 1.3 (commit 8319888 and the records of run 026) adds,
-with defaults that keep release 1.3's flow, `SRAM_CLOCK_TAP_LEVELS` and
-`SRAM_CLOCK_TAP_PLACE` in the top's clock tree stage and
-`ECO_MAX_BUFFER_PERCENT` in its hold ECO (the switches of the hold-buffer
-attempts of run 026, section 6); the ECO route now prints each net that it
-leaves open, and a stage whose recipe fails leaves no database behind
-(`.DELETE_ON_ERROR`). Main was not rebuilt by a release run after these
-changes; only the CI dry run of commit 8319888 ran (17 of 17 passed).
+Main after release 1.3 changes the top's RTL, so release 1.3's three tops
+no longer match it. Commit 1fbd037 and later carry:
+
+- the repair of three faults of the top around a core reset (specification,
+  section RTL freeze): a pin request closes its tile's memories at once, also
+  while it waits for the configuration copy after a core reset, and then
+  holds both kernel sets; a `done` given before a core reset still holds off
+  a `start` kept high through the reset; and the start-taken flag no longer
+  crosses into the `hclk` domain, so its crossing entry is gone from the
+  three top configurations. Bench runs `start_reset` and `core_reset` take
+  the new cases; the first fails on release 1.3's RTL, and the crossings
+  check fails there without the entry (run 027, section 1). The partition
+  RTL is unchanged;
+- `make checks` runs scan shift, the four-state run and flat timing on all
+  three revisions (see below);
+- the partitions' unread-input allowances name only the `seq_pass` bits that
+  are unread;
+- the interface specification's load-port edges, STATUS bounds, reset edges
+  and AHB start rules, and the tile-time bound of the specification (section
+  8.1), stated as the RTL gives them;
+- from commit 8319888, with defaults that keep release 1.3's flow,
+  `SRAM_CLOCK_TAP_LEVELS` and `SRAM_CLOCK_TAP_PLACE` in the top's clock tree
+  stage and `ECO_MAX_BUFFER_PERCENT` in its hold ECO (run 026, section 6),
+  the ECO route printing each net that it leaves open, and no database left
+  behind by a failed stage (`.DELETE_ON_ERROR`).
+
+The top has not been signed off on this RTL. The release run of commit
+1fbd037 (run 027) laid the top out again (0 routing violations, setup
++18.4 ps and hold +2.7 ps in the flow's report, 2,728 hold buffers) and made
+the ECO top, and was stopped while it built the metal-only top, because the
+sign-off command refuses `--record` in a release run and the session had no
+time for a second one. Sign-off runs made by hand on its databases pass the
+partition and the ECO partition with `--release`; the base top and the ECO
+top fail `electrical` (9 pins over the 320 ps slew limit at SS, behind the
+requantizer register `g_requant[3].u_requant.product[30]`), and the
+metal-only top's route was killed by the out-of-memory killer (run 027,
+section 5). Release 1.3 stays the current release, and every figure below
+is release 1.3's.
 
 Release 1.2 (hold-buffer recovery, run 023) is rebuilt from commit 3c338fc:
 both revisions at both levels, all four sign-offs PASS with `--release`,
@@ -108,8 +138,9 @@ Release 1.1 figures are in run 019.
 
 ## What is closed and what is open
 
-Closed: specification, interface and review table, model, RTL (frozen),
-bench, mutants and coverage in CI, sign-off of both levels of the base and
+Closed: specification, interface and review table, model, RTL (frozen at
+commit 5ec69cf, with the top's core-reset repairs since, which release 1.3
+does not carry), bench, mutants and coverage in CI, sign-off of both levels of the base and
 ECO revisions and of the metal-only top with `--release` in one run
 (release 1.3, run 026; release 1.2, run 023; release 1.1, run 019), both
 clock trees (the partition's under both targets), the post-route hold ECO
@@ -129,6 +160,36 @@ notes (`doc/integration.rst`).
 
 Open:
 
+- The top's core-reset repairs are in main's RTL, bench and documents, but
+  no release run of main has passed. The new top fails the `electrical`
+  check of its sign-off (9 pins over the slew limit at SS), its setup slack
+  fell to +18.4 ps (a drain-to-bias-adder path with 61 ps of clock skew
+  against it), the metal-only top has not been built on it, and its figures
+  are not recorded in `runs/signoff.csv`. The next release run needs a
+  recording run (`--record`) of the three tops first and then
+  `SIGNOFF_FLAGS=--release` alone (run 027, sections 5 and 6).
+- `make checks` runs scan shift on the ECO partition, the ECO top and the
+  metal-only top (the ECO partition held to its own chain report and to the
+  base partition's flops plus 21, both tops to the base top's report), the
+  four-state run on the ECO RTL (every CTRL write with CLEAR_ON_START 0) and
+  the metal-only RTL (a second tile with CTRL.RELU set), and flat timing of
+  the ECO top with the ECO partition and of the metal-only top with the base
+  partition, from their sign-off folders. Of these, only the ECO partition's
+  scan shift and the two four-state runs have run on built inputs (run 027,
+  section 4); the scan shift of the ECO and metal-only tops and both flat
+  timing runs wait for the databases of a release run.
+- `armed`, which records that `start` has been seen low since the last
+  `done`, has no reset, so that a core reset keeps it. At power-up it is set
+  by the first low sample of `start`, and the interface specification
+  (section 5) asks the NPU to hold `start` low for one cycle of the power-up
+  reset. A `start` held high from power-on through the whole reset leaves it
+  unknown; the four-state run holds `start` low at power-up and does not
+  cover that case.
+- A simulation resolves each crossing to one value, so no bench case forces
+  the two readings of the removed start-taken flag apart; the crossings check
+  without its entry is the check that failed before the repair, and it ran on
+  synthesized netlists imported into a database, not on a routed top (run
+  027, section 1).
 - The top's clock insertion and register skew (496.5 ps and 76.3 ps against
   300 ps and 47.2 ps, `tools/check_targets.py`) miss. Its registers must meet
   the partitions' registers, about 250 ps after partition clock pins that the
@@ -149,7 +210,8 @@ Open:
   and on a second try crashed); two levels up was stopped at global route
   (hold -61.9 ps, skew 67.9 ps); one level up with the leaf at the group
   driver ended at 2,856 buffers and setup +45.3 ps.
-  `make checks` fails this target as well.
+  `make checks` fails this target as well. The top laid out again from
+  main's RTL in run 027 holds 2,728, within the goal, but is not signed off.
 - The 830 hold buffers on each partition's port input registers stay: moving
   those registers to earlier leaves widens the register skew towards or past
   47.2 ps for a gain of 79 to 190 buffers (run 021, section 4).
@@ -198,6 +260,7 @@ KLayout and Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 | `make LEVEL=galeras place` | Top from RTL to detailed placement, reading the partition views |
 | `make LEVEL=galeras finish` | Top through clock tree, routing, the hold ECO on the routed database (`flow/top/eco.tcl`), the route of nets it left without wires (`flow/top/opens.tcl`) and extraction |
 | `make signoff` | Both levels of the base and ECO revisions and the metal-only top to GDS, their five sign-off runs (`SIGNOFF_FLAGS=--release` for the release bars), then the project's checks (`make checks`) |
+| `make checks`, `make check-revisions` | The project's checks on the built databases: scan shift, four-state run and flat timing of all three revisions, the targets and the spares (`check-revisions`: only those of the ECO and metal-only revisions) |
 | `make handoff` | GDS, netlist, abstract, Liberty (SS, TT, FF), SPEF and SDC (func, shift) of both levels in `build/handoff/base/` |
 | `make handoff REVISION=eco` | The same for the ECO revision in `build/handoff/eco/`, with the ECO script, its reports and `eco_result.txt` (equivalence, moved and added cells, from the ECO partition's sign-off run, and the power grid comparison; run after `make signoff`) |
 | `make handoff REVISION=metal` | The same for the metal-only revision in `build/handoff/metal/` (the metal top and the base partition), with its patch, the stage's scripts, its logic report and `metal_eco.txt` (spares used, nets rerouted, layers changed, timing before and after; run after `make signoff`) |
