@@ -61,6 +61,9 @@ export ECO_HOLD_GUARD_PS       = 2
 # The hold ECO's buffer cap, in percent of the top's cells (repair_timing
 # -max_buffer_percent); a round that reaches it stops the stage (RSZ-0060).
 export ECO_MAX_BUFFER_PERCENT ?= 2
+# The buffer that the electrical repair on the routed database puts after the
+# driver of a net over the slew or capacitance limit (flow/top/drv.tcl)
+export DRV_BUFFER_CELL         = BUFx4_ASAP7_75t_L
 
 # GDS: the kit's SRAMs have no layout and stay black boxes
 export PART_GDS                = build/galeras_part/final.gds
@@ -83,7 +86,7 @@ place:     $(T)/3_place.odb $(T)/place.png
 cts:       $(T)/4_cts.odb
 groute:    $(T)/5_1_grt.odb
 route:     $(T)/5_route.odb
-eco:       $(T)/5_3_eco.odb $(T)/5_4_opens.odb
+eco:       $(T)/5_3_eco.odb $(T)/5_3_drv.odb $(T)/5_4_opens.odb
 finish:    $(T)/final.odb $(T)/final.gds $(T)/route.png
 views:     $(T)/views/galeras.lef $(T)/views/galeras_SS.lib $(T)/views/galeras_TT.lib \
            $(T)/views/galeras_FF.lib $(T)/views/galeras.v $(T)/views/galeras.spef \
@@ -217,8 +220,19 @@ $(T)/5_3_eco.odb: $(T)/5_3_eco.digest
 	@grep -E "^(After|worst|tns)" $(T)/reports/5_3_eco_after.txt
 	$(call spare_check,$(T),$(T)/5_3_eco.odb)
 
-# Nets that the hold ECO left without wires
-$(T)/5_4_opens.digest: $(T)/5_3_eco.odb flow/top/opens.tcl flow/top/routing_view.tcl \
+# Electrical repair on the routed database: a buffer after the driver of each
+# net over the slew or capacitance limit on its extracted wire
+$(T)/5_3_drv.digest: $(T)/5_3_eco.odb flow/top/drv.tcl flow/top/routing_view.tcl \
+                     flow/common/eco_route.tcl $(TOP_TIMING_INPUTS) FORCE
+	$(call digest,$(SIGNOFF_MODE) $(DRV_BUFFER_CELL) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+$(T)/5_3_drv.odb: $(T)/5_3_drv.digest
+	@rm -f $(T)/5_3_drv_pins.txt
+	$(call eco_tries,$(T)/logs/5_3_drv.log,$(OPENROAD) flow/top/drv.tcl)
+	@grep -E "^DRV" $(T)/logs/5_3_drv.log
+	$(call spare_check,$(T),$(T)/5_3_drv.odb)
+
+# Nets that the ECO routes left without wires
+$(T)/5_4_opens.digest: $(T)/5_3_drv.odb flow/top/opens.tcl flow/top/routing_view.tcl \
                        flow/common/eco_route.tcl $(TOP_TIMING_INPUTS) FORCE
 	$(call digest,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 $(T)/5_4_opens.odb: $(T)/5_4_opens.digest

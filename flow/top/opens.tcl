@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------------------
-# opens.tcl              Route nets that the hold ECO left open
+# opens.tcl              Route nets that the ECO routes left open
 # ------------------------------------------------------------------------------
-# The hold ECO counts a net as open only when it has no wire object, and the
-# detailed router can leave an ECO net with an empty wire, which is dropped
-# when the database is written. Such nets are found here by their shapes and
+# An ECO route (hold or electrical) counts a net as open only when it has no
+# wire object, and the detailed router can leave an ECO net with an empty
+# wire, which is dropped when the database is written. Such nets are found here by their shapes and
 # routed again, with every other wire kept.
 
 source flow/common/load.tcl
@@ -11,7 +11,7 @@ source flow/top/views.tcl
 source flow/top/routing_view.tcl
 source flow/common/eco_route.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/5_3_eco.odb {SS FF}
+load_stage $build_dir/5_3_drv.odb {SS FF}
 
 set block [ord::get_db_block]
 
