@@ -109,11 +109,16 @@ from   = ["u_config_cdc.shadow", "u_config_cdc.shadow_start"]
 reason = "configuration word held in the hclk domain between handshakes and copied by the core only after the synchronized request"
 
 # The RELU bit of the shadow is a spare flop of the base (the metal-only ECO
-# cannot add or rename a cell), so it keeps its spare name here.
+# cannot add or rename a cell), so it keeps its spare name here. The spare
+# that takes it is the one that the ECO's logic step reports for
+# u_config_cdc.metal_shadow_relu_n (reports/metal_1_logic.txt), and it moves
+# when the base top is placed again: spare_g04_flop in release 1.3,
+# spare_g05_flop on the top laid out from the core-reset repairs, where
+# spare_g04_flop takes the AHB slave's RELU register instead.
 [[crossing]]
 scheme = "qualified"
-from   = ["spare_g04_flop"]
-reason = "RELU bit of the configuration shadow (u_config_cdc.metal_shadow_relu_n on spare flop spare_g04_flop, hclk), held between handshakes like the rest of u_config_cdc.shadow and copied by the core only under the load that follows the synchronized request"
+from   = ["spare_g05_flop"]
+reason = "RELU bit of the configuration shadow (u_config_cdc.metal_shadow_relu_n on spare flop spare_g05_flop, hclk), held between handshakes like the rest of u_config_cdc.shadow and copied by the core only under the load that follows the synchronized request"
 
 # ------------------------------------------------------------------------------
 # AHB-Lite signals that the slave does not decode
