@@ -285,8 +285,9 @@ Both tops fail the same item of ``electrical``, in both modes:
 
 The net is ``_01741_``, the ``QN`` output of the requantizer register
 ``g_requant[3].u_requant.product[30]`` (``SDFHx1``), with seven loads. The
-requantizer RTL did not change; the new placement spread this net's loads,
-and neither the flow's repair nor its final report flagged it. Every other
+requantizer RTL did not change. The flow's final report lists the same
+nine pins; an earlier text of this record said that it did not (run 028,
+section 1, gives the cause and the repair). Every other
 check of both runs passed, among them ``crossings`` without the ``taken``
 entry (7 of 7), ``slack`` (42 of 42), ``drc``, ``lvs``, ``routing``,
 ``bench``, ``gatesim``, ``coverage`` and ``mutants``. ``record`` had nothing

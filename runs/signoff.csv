@@ -1,47 +1,47 @@
 name,figure,value
 galeras,bench_tile31_cycles,34076
-galeras,cell_area_um2,4379.79
+galeras,cell_area_um2,4345.73
 galeras,core_area_um2,94711.7
 galeras,die_area_um2,95914.5
-galeras,excepted_endpoints,2384
+galeras,excepted_endpoints,2368
 galeras,exceptions,8
-galeras,hold_slack_ns,0.002258
+galeras,hold_slack_ns,0.002654
 galeras,max_delays_ns,10.943
 galeras,period_ns,0.943
-galeras,power_mw,220.297
-galeras,setup_slack_ns,0.054122
-galeras,synth_cells,26234
-galeras,timed_endpoints,22612
-galeras,wire_length_um,344186
+galeras,power_mw,220.269
+galeras,setup_slack_ns,0.018371
+galeras,synth_cells,26165
+galeras,timed_endpoints,22608
+galeras,wire_length_um,346753
 galeras_eco,bench_tile31_clear_cycles,34076
 galeras_eco,bench_tile31_cycles,33957
-galeras_eco,cell_area_um2,4379.79
+galeras_eco,cell_area_um2,4345.73
 galeras_eco,core_area_um2,94711.7
 galeras_eco,die_area_um2,95914.5
-galeras_eco,excepted_endpoints,2384
+galeras_eco,excepted_endpoints,2368
 galeras_eco,exceptions,8
-galeras_eco,hold_slack_ns,0.002377
+galeras_eco,hold_slack_ns,0.002772
 galeras_eco,max_delays_ns,10.943
 galeras_eco,period_ns,0.943
-galeras_eco,power_mw,223.437
-galeras_eco,setup_slack_ns,0.054122
-galeras_eco,synth_cells,26234
-galeras_eco,timed_endpoints,22652
-galeras_eco,wire_length_um,344186
+galeras_eco,power_mw,223.41
+galeras_eco,setup_slack_ns,0.018371
+galeras_eco,synth_cells,26165
+galeras_eco,timed_endpoints,22648
+galeras_eco,wire_length_um,346753
 galeras_metal,bench_tile31_cycles,34076
-galeras_metal,cell_area_um2,4379.79
+galeras_metal,cell_area_um2,4345.73
 galeras_metal,core_area_um2,94711.7
 galeras_metal,die_area_um2,95914.5
-galeras_metal,excepted_endpoints,2392
+galeras_metal,excepted_endpoints,2376
 galeras_metal,exceptions,8
-galeras_metal,hold_slack_ns,0.001429
+galeras_metal,hold_slack_ns,0.002497
 galeras_metal,max_delays_ns,10.943
 galeras_metal,period_ns,0.943
-galeras_metal,power_mw,220.305
-galeras_metal,setup_slack_ns,0.051422
-galeras_metal,synth_cells,26205
-galeras_metal,timed_endpoints,22618
-galeras_metal,wire_length_um,348388
+galeras_metal,power_mw,220.275
+galeras_metal,setup_slack_ns,0.018191
+galeras_metal,synth_cells,26093
+galeras_metal,timed_endpoints,22614
+galeras_metal,wire_length_um,351487
 galeras_part,bench_tile31_cycles,34076
 galeras_part,cell_area_um2,4697.47
 galeras_part,core_area_um2,14808.6
