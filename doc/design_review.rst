@@ -270,7 +270,10 @@ below.
        qualified crossing: ``crossings`` passes (9 of 9) and the frozen
        clock tree holds in run 025's sign-off runs of the metal-only top
        (SIGNOFF PASS after a slew repair, section 6) and in release run
-       026 (``crossings`` 9 of 9, ``frozen`` 6 of 6, ``--release``).
+       026 (``crossings`` 9 of 9, ``frozen`` 6 of 6, ``--release``). On
+       the base laid out from the core-reset repairs the shadow bit is on
+       ``spare_g05_flop``, and ``crossings`` failed on the old name until
+       the list named it (run 028, section 2).
    * - M5
      - Serious
      - The locked bench writes FFFFFFFC to CTRL and expects 00000004 back,

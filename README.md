@@ -87,18 +87,20 @@ no longer match it. Commit 1fbd037 and later carry:
   the ECO route printing each net that it leaves open, and no database left
   behind by a failed stage (`.DELETE_ON_ERROR`).
 
-The top has not been signed off on this RTL. The release run of commit
-1fbd037 (run 027) laid the top out again (0 routing violations, setup
-+18.4 ps and hold +2.7 ps in the flow's report, 2,728 hold buffers) and made
-the ECO top, and was stopped while it built the metal-only top, because the
-sign-off command refuses `--record` in a release run and the session had no
-time for a second one. Sign-off runs made by hand on its databases pass the
-partition and the ECO partition with `--release`; the base top and the ECO
-top fail `electrical` (9 pins over the 320 ps slew limit at SS, behind the
-requantizer register `g_requant[3].u_requant.product[30]`), and the
-metal-only top's route was killed by the out-of-memory killer (run 027,
-section 5). Release 1.3 stays the current release, and every figure below
-is release 1.3's.
+The top has not been signed off with `--release` on this RTL yet. The
+release run of commit 1fbd037 (run 027) laid the top out again and was
+stopped while it built the metal-only top; its base and ECO tops failed
+`electrical` (9 pins over the 320 ps slew limit at SS). Commit 4eb71ff adds
+stage `5_3_drv` (`flow/top/drv.tcl`), which buffers each net over the slew
+or capacitance limit on its routed wire; on run 027's databases it buffered
+two nets and left none over (run 028, section 1). The metal-only top was
+then built on that base, and recording runs (`--record`) gave `SIGNOFF PASS`
+for `galeras` (29 checks), `galeras_eco` (29) and `galeras_metal` (30),
+whose figures are now in `runs/signoff.csv` (setup +18.4 ps, +18.4 ps and
++18.2 ps; run 028, section 3). These are development-build runs, not a
+release: the release run of commit 7130a4c had not finished when this was
+written. Release 1.3 stays the current release, and every figure below is
+release 1.3's.
 
 Release 1.2 (hold-buffer recovery, run 023) is rebuilt from commit 3c338fc:
 both revisions at both levels, all four sign-offs PASS with `--release`,
@@ -160,14 +162,11 @@ notes (`doc/integration.rst`).
 
 Open:
 
-- The top's core-reset repairs are in main's RTL, bench and documents, but
-  no release run of main has passed. The new top fails the `electrical`
-  check of its sign-off (9 pins over the slew limit at SS), its setup slack
-  fell to +18.4 ps (a drain-to-bias-adder path with 61 ps of clock skew
-  against it), the metal-only top has not been built on it, and its figures
-  are not recorded in `runs/signoff.csv`. The next release run needs a
-  recording run (`--record`) of the three tops first and then
-  `SIGNOFF_FLAGS=--release` alone (run 027, sections 5 and 6).
+- The top's core-reset repairs are in main's RTL, bench and documents, and
+  the three tops laid out from them pass their recording runs (run 028,
+  section 3), but no release run of main has finished. The top's setup
+  slack fell to +18.4 ps (a drain-to-bias-adder path with 61 ps of clock
+  skew against it, run 027, section 5).
 - `make checks` runs scan shift on the ECO partition, the ECO top and the
   metal-only top (the ECO partition held to its own chain report and to the
   base partition's flops plus 21, both tops to the base top's report), the
@@ -258,7 +257,7 @@ KLayout and Python 3. The ASAP7 platform of OpenROAD-flow-scripts is read from
 | `make place` | Partition from RTL to detailed placement (`build/galeras_part/3_place.odb`) |
 | `make views` | Partition abstract LEF, Liberty for SS, TT and FF, and resolved SDC of each mode (`LEVEL=galeras` for the top's) |
 | `make LEVEL=galeras place` | Top from RTL to detailed placement, reading the partition views |
-| `make LEVEL=galeras finish` | Top through clock tree, routing, the hold ECO on the routed database (`flow/top/eco.tcl`), the route of nets it left without wires (`flow/top/opens.tcl`) and extraction |
+| `make LEVEL=galeras finish` | Top through clock tree, routing, the hold ECO on the routed database (`flow/top/eco.tcl`), the electrical repair on the routed wires (`flow/top/drv.tcl`: a buffer after the driver of each net over the slew or capacitance limit), the route of nets that the ECO routes left without wires (`flow/top/opens.tcl`) and extraction |
 | `make signoff` | Both levels of the base and ECO revisions and the metal-only top to GDS, their five sign-off runs (`SIGNOFF_FLAGS=--release` for the release bars), then the project's checks (`make checks`) |
 | `make checks`, `make check-revisions` | The project's checks on the built databases: scan shift, four-state run and flat timing of all three revisions, the targets and the spares (`check-revisions`: only those of the ECO and metal-only revisions) |
 | `make handoff` | GDS, netlist, abstract, Liberty (SS, TT, FF), SPEF and SDC (func, shift) of both levels in `build/handoff/base/` |
