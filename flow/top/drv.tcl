@@ -2,18 +2,17 @@
 # drv.tcl                Electrical repair on the routed database
 # ------------------------------------------------------------------------------
 # The design rules (max slew and capacitance) are repaired on the first
-# global route's parasitics, with a 10% margin (global_route.tcl); the setup
-# repair, detailed placement and a second global route follow, which the
-# stage only reports on. Run 027 ended with one net over the 320 ps slew
-# limit at SS on its routed wire: _01741_, the QN output of
-# g_requant[3].u_requant.product[30] (SDFHx1), with 22.4 fF of wire to six
-# loads about 60 um away and a seventh beside it. Its farthest load read
-# 331.8 ps on the second global route and 364.4 ps on the routed wire. This stage times the database that the hold ECO left on the
-# parasitics that it extracted, and puts a buffer after the driver of every
-# net with a slew or capacitance violation, at the driver, so that the driver
-# sees only the buffer's pin and the buffer drives the routed wire. Only the
-# nets that change are routed again (flow/common/eco_route.tcl). No cell is
-# resized, as the ECO route keeps the wires of every cell that stays.
+# global route's parasitics, with a 10% margin (global_route.tcl). The setup
+# repair, detailed placement and second global route that follow are only
+# reported on, and a long routed wire can read more than its estimate, so a
+# net can leave the routed top over a limit (run 028, section 1). This
+# stage times the database that the hold ECO left on the parasitics that it
+# extracted, and puts a buffer after the driver of every net with a slew or
+# capacitance violation, at the driver, so that the driver sees only the
+# buffer's pin and the buffer drives the routed wire. Only the nets that
+# change are routed again (flow/common/eco_route.tcl). No cell is resized,
+# as the ECO route keeps the wires of every cell that stays. A database
+# without violations goes on unchanged.
 
 source flow/common/load.tcl
 source flow/top/views.tcl
