@@ -11,7 +11,8 @@ sign-off, the slew limit at SS on one net. A stage after the hold ECO now
 repairs slew and capacitance on the routed wires (section 1). The metal-only
 top was built on the new base, where its shadow RELU bit moved to another
 spare flop (section 2). Recording runs of the three tops wrote their figures
-(section 3), and the release run of main followed (section 4).
+(section 3), and the release run of main passed all five sign-offs with
+``--release`` (section 4).
 
 1. Electrical repair on the routed database
 ===========================================
@@ -140,11 +141,76 @@ both still over the targets of 47.2 ps and 300 ps.
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` of commit 7130a4c started
 at 17:41 in an empty build folder on a clean clone, with no other heavy job
-beside it. It had not finished when this section was written; its partition
-and ECO partition were built and the top was in its hold ECO.
+beside it until its sign-off runs had finished. It repeated the development
+build stage by stage: the partitions equal release 1.3's, the top's hold
+ECO stopped on the same DRT-1231 pin in round 1 and retried it (312 hold
+buffers, then 19, then none), stage ``5_3_drv`` buffered the same two nets,
+and the metal-only ECO used the same 70 spares. All five sign-off runs
+compared their figures with the record and passed:
+
+==========================  ==========================================
+Level                       Verdict (``--release``)
+==========================  ==========================================
+``galeras_part``            SIGNOFF PASS, 29 checks
+``galeras``                 SIGNOFF PASS, 30 checks
+``galeras_part_eco``        SIGNOFF PASS, 30 checks
+``galeras_eco``             SIGNOFF PASS, 30 checks
+``galeras_metal``           SIGNOFF PASS, 31 checks
+==========================  ==========================================
+
+==================================  ============  ============  ============  ============  ============
+Figure (release sign-off runs)      galeras_part  galeras       galeras_part  galeras_eco   galeras_metal
+                                                                _eco
+==================================  ============  ============  ============  ============  ============
+setup slack at SS, ps               +46.3         +18.4         +42.3         +18.4         +18.2
+hold slack, ps                      +5.1          +2.7          +5.4          +2.8          +2.5
+power, mW                           41.272        220.27        42.065        223.41        220.27
+static IR drop                      0.79%         1.31%         0.82%         1.34%         1.31%
+placed cells                        32,401        29,953        32,481        29,953        29,953
+clock slew at TT, ps                40.6          20.6          40.6          20.6          20.6
+lines / branches covered, %         100 / 100     99.9 / 99.1   100 / 100     99.9 / 99.1   99.9 / 99.1
+==================================  ============  ============  ============  ============  ============
+
+The base top holds 2,728 hold buffers (``holdN``) and its flow's final
+report lists no electrical violation. The picture of the base top is
+``runs/galeras_r028_route.png``.
+
+``make checks`` followed in the same run, and a CI dry run of commit d68c39e
+(17 of 17 jobs in 9 min 7 s) ran beside it. 12 of its 13 checks passed:
+
+=========================  ==============================================
+Check                      Result
+=========================  ==============================================
+scan shift                 PASS on the partition, the top, the ECO
+                           partition, the ECO top (58 chains, 24,732
+                           flops, 804 cycles) and the metal-only top (58
+                           chains, 24,648 flops, 804 cycles)
+four-state run             PASS on the base, ECO and metal-only RTL (2
+                           tiles each)
+flat timing                base: func setup +18.4 ps at SS, hold +2.7 ps
+                           at FF; ECO: +18.4 ps, +2.8 ps; metal-only:
+                           +18.2 ps, +2.5 ps; shift setup above +724 ps
+spares                     PASS, unchanged in 3 databases
+targets                    FAIL, 14 of 15: the top's ``clk`` register
+                           skew 55.9 ps (at most 47.2) and insertion
+                           471.1 ps (at most 300), the listed miss; the
+                           top's hold buffers 2,728 (at most 2,825) and
+                           the partition's 1,058 (at most 1,450) pass
+=========================  ==============================================
+
+``make signoff`` therefore exited 2 after 3 h 54 min 34 s (wall clock).
+The largest process held 20.3 GB; the machine held at most 32.8 GB before
+the checks and 36.0 GB with the CI dry run beside them.
+
+After the run, ``make handoff``, ``make handoff REVISION=eco`` and ``make
+handoff REVISION=metal`` on its databases wrote 18, 29 and 26 files, and
+``tools/check_handoff.py`` passed each (280 s for the three).
 
 5. Not done
 ===========
 
-- The release run of section 4, with ``make checks`` on its databases.
-- Hand-off views of the new tops.
+- The top's setup slack (+18.4 ps, against +54.1 ps in release 1.3) was not
+  worked back; the worst path and its clock skew are in run 027, section 5.
+- The electrical repair gives no margin to a net just under a limit on its
+  routed wire, and the repair before the detailed route still works on the
+  first global route's estimate only.

@@ -46,7 +46,7 @@ Run  Design and change                   Stage reached  WNS (ps)  TNS (ps)  Hold
 025  galeras with spares, hold ECO fix   sign-off       +54.1     0         +2.3       0         0    4,380
 026  release 1.3, one run, all five      sign-off       +54.1     0         +2.3       0         0    4,380
 027  galeras, core-reset repairs         sign-off runs  +18.4     0         +2.7       0         0    4,346
-028  galeras, electrical repair, tops   sign-off runs  +18.4     0         +2.7       0         0    4,346
+028  release 1.4, one run, all five      sign-off       +18.4     0         +2.7       0         0    4,346
 ===  ==================================  =============  ========  ========  =========  ========  ===  ==========
 
 Run 002 was measured at detailed placement with an earlier RTL, so only its
