@@ -419,8 +419,8 @@ pin request and AHB start both waiting  the pin request is taken first, unless t
                                         already taken the copy with the AHB start
 ``start`` still high after ``done``     ignored until ``start`` has been sampled low, also across a
                                         core reset
-load into a kernel set while a pin      waits in both kernel sets until the tile has completed
-request waits for its configuration
+load into a kernel set while a pin      waits in both kernel sets until the copy has arrived, and
+request waits for its configuration     in the tile's kernel set until the tile has completed
 copy after a core reset
 CTRL.START written while BUSY is 1      starts nothing
 configuration written while a tile is   used from the next start
